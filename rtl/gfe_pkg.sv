@@ -2,7 +2,7 @@
 package gfe_pkg;
 
   // SIZING
-  localparam int LANES = 8;                     // indices resolved per clock in one slice
+  localparam int LANES = 4;                     // indices resolved per clock in one slice; 4 to 8
   localparam int SLICES = 8;
   localparam int ROW_SLICES = 4;
   localparam int BANKS = 8;                     // reuse tag banks per slice
