@@ -11,8 +11,8 @@ Conventions
 
 - Every port is synchronous to ``clk`` unless the table says otherwise.
 - A valid/ready link transfers a word in each cycle in which both are high.
-  A sender holds valid and data stable until the transfer. A ready may fall
-  while valid is low.
+  A sender holds valid and data stable until the transfer. A ready may rise
+  or fall in any cycle.
 - A credit link (cluster ports) sends a flit in each cycle in which valid is
   high. The sender never sends without a credit. The receiver returns one
   credit, as a one-cycle pulse, for each flit it has consumed. The sender holds
@@ -154,9 +154,13 @@ Cluster flits
 -------------
 
 Each flit carries its kind in bits 191:190. A batch goes out on the cluster
-link of its slice as one header flit, then its vertex flits in slot order, then
-its primitive flits. Batches of one slice go out in the order the slice
-received their descriptors.
+link of its slice as one header flit followed by its vertex flits and its
+primitive flits. Vertex flits go in slot order and primitive flits in code
+order. The two kinds may interleave, but a primitive flit never comes before
+the vertex flit that holds a slot it names. The last flit of a batch is a
+primitive flit with its ``last`` bit set. The flits of one batch all leave
+before the header of the next, and batches of one slice go out in the order
+the slice received their descriptors.
 
 Header flit (kind 1):
 
@@ -176,12 +180,9 @@ Header flit (kind 1):
    * - 175
      - ``parity``
      - 1 when the first triangle of the batch is odd in its strip (winding flipped)
-   * - 174:167
-     - ``vertices``
-     - slots used by the batch (1 to 255)
-   * - 166:151
-     - ``prims``
-     - triangles in the batch, all instances together
+   * - 174:151
+     - reserved
+     -
    * - 150:135
      - ``first_instance``
      - instance number of the batch's first instance
@@ -191,27 +192,38 @@ Header flit (kind 1):
    * - 126:125
      - ``carried``
      - carried start vertices (0 to 2) ahead of the batch's own codes
-   * - 124:0
+   * - 124
+     - ``continued``
+     - slots 0 and 1 are reserved for carried vertices; a reserved slot that
+       ``carried`` leaves empty is sent with index value 0
+   * - 123
+     - ``wide``
+     - vertex flits carry 32-bit index values (else 16-bit)
+   * - 122:0
      - reserved
      -
 
-Vertex flit (kind 2): bits 189:187 hold the number of valid entries (1 to 5),
-bits 186:179 the instance offset within the batch, and entry k (k = 0..4) the
-32-bit index value of one slot in bits 32k+31:32k. Entries go in slot order.
-The vertices of each instance start a new flit.
+Vertex flit (kind 2): bits 189:186 hold the number of valid entries (1 to 5
+for a wide batch, 1 to 10 otherwise), bits 185:178 the instance offset within
+the batch, and entry k the index value of one slot: bits 32k+31:32k (k =
+0..4) in a wide batch, bits 16k+15:16k (k = 0..9) otherwise. Entries go in
+slot order. The vertices of each instance start a new flit, and a flit is sent
+partly filled only at the end of an instance or batch.
 
 Primitive flit (kind 3): bits 189:185 hold the number of valid codes (1 to
-21), bits 184:177 the instance offset, and code k (k = 0..20) an 8-bit slot in
-bits 8k+7:8k. Code 255 is a restart. The codes of each instance start a new
-flit. The code stream of an instance is its carried start codes (slot 0, then
+21), bits 184:177 the instance offset, bit 176 the ``last`` bit, and code k
+(k = 0..20) an 8-bit slot in bits 8k+7:8k. Code 255 is a restart. The codes
+of each instance start a new flit, and a flit is sent partly filled only at
+the end of an instance or batch. The code stream of an instance is its carried start codes (slot 0, then
 slot 1) followed by one code for each own index in draw order.
 
-A list makes one triangle of each three codes in turn, and drops a last one or
-two codes. A strip makes triangle t of a run of codes between restarts from its
-codes t, t+1, t+2, with the winding of odd t flipped, counting t from the
-header's parity. A fan makes triangle t from the run's first code and codes
-t+1 and t+2. Only the cluster forms triangles. The block counts them for the
-``prims`` fields, as the specification says.
+Within each instance, a list makes one triangle of each three codes in turn,
+and drops a last one or two codes. A strip makes triangle t of a run of codes
+between restarts from its codes t, t+1, t+2, with the winding of odd t
+flipped. The header's parity is added to t in the batch's first run only, and
+every later run starts at t = 0. A fan makes triangle t from the run's first
+code and codes t+1 and t+2. Only the cluster forms triangles. The block counts them for the batch
+record, as the specification says.
 
 Batch record
 ------------
@@ -373,9 +385,13 @@ testbench of the slice drives them directly.
 
 A slice takes a beat or command when its valid is high and the bit of its row
 position (``slice_id[1:0]``) is set in the destination. The top never sends a
-slice beats on two consecutive cycles, and never sends a command for a slot
-before that slot's ``bat_free``. A slot's descriptor reaches the slice before
-the first line of that slot.
+slice beats on two consecutive cycles. A descriptor that loads a slot is sent
+only after that slot's ``bat_free``, and reaches the slice before the slot's
+first line. A replay descriptor names a slot that an earlier batch of the same
+draw kept. A slice never holds more than eight batches that have not retired,
+because the order queue holds 64 batches and batches go to the slices in
+turn. Start states apply to the slice's continued batches in order, whatever
+their slot field says.
 
 Batch descriptor (``bat_cmd_data[127]`` = 0):
 
@@ -464,12 +480,11 @@ Where requests meet
 
    * - case
      - outcome
-   * - two indices of one group that are equal
-     - one slot; the later lane takes the earlier lane's slot
-   * - two indices of one group on the same tag set, different values
-     - the later one evicts the earlier one's entry, as in draw order
-   * - a lookup and a pending insert on the same set
-     - the pending insert decides, as if it had been written
+   * - indices of one group on the same tag bank and set
+     - each lane takes the result of the nearest earlier lane on that set: its
+       slot if the values are equal, else a miss, as in draw order
+   * - a lookup and pending inserts on the same set
+     - the latest pending insert on the set decides, as if it had been written
    * - a read and a write of one tag set in the same cycle
      - the read returns the old entry; the pending insert covers it
    * - a batch-buffer read and a line write on one macro in the same cycle
@@ -477,7 +492,7 @@ Where requests meet
    * - a line and a command for one slice in the same cycle
      - both are taken
    * - several open batches ready for an L2 request
-     - requested in turn, one line each, so that no slice gets two consecutive lines
+     - requested in turn over the row's slices, one line each, so that no slice gets two consecutive lines
    * - two returns for one slice on consecutive cycles
      - the second is held one cycle (``l2_ret<r>_ready`` low)
    * - several slices with a retired batch

@@ -35,13 +35,15 @@ length of a topology comes from the ring registers:
 - raw = floor(``VERT_BUDGET`` x 128 / ``EST_<topology>``);
 - cap = 255 for a list, 253 for a strip or fan, and at most 128 when wide;
 - L = min(raw, cap); for a list, L is rounded down to a multiple of 96 (48
-  when wide) if it is at least that, else to a multiple of 3, and is at least 3.
+  when wide) if it is at least that, else to a multiple of 3, and is at least
+  3; for a strip or fan, L is at least 1.
 
 At reset values a 16-bit list batch holds 192 indices (six lines) and a strip
 or fan batch 96. A batch that starts at index p of the draw has line offset
 o = (base/s + p) mod P and length min(L, C - o, count - p). A list batch that
 is not the last is shortened to a multiple of 3. The last batch takes the rest
-of the draw, so a list's one or two trailing indices are fetched and dropped.
+of the draw. A list's one or two trailing indices are resolved and sent as
+codes like the others, and make no triangle.
 
 A batch that is not the first of a strip or fan draw is a continued batch.
 Slots 0 and 1 of its vertex list are reserved for the vertices carried from
@@ -63,6 +65,7 @@ of that row that has a first run.
 
 A draw of m > 1 instances that does not fit one slot is cut instance by
 instance, each instance as a draw of its own with ``first_instance`` set.
+Only the last batch of the last instance has ``draw_end`` set.
 
 Each instance of a run starts a new group and a new epoch in the slice, so no
 vertex is reused across an instance boundary. A strip or fan run has no
@@ -82,8 +85,15 @@ row's bus with its destination, slots and line number, and the slice writes
 it into its slot. The channel keeps at most 64 requests outstanding.
 
 The rates below assume an L2 latency of 40 cycles from request to return.
-With 64 lines in flight a channel sustains one line a cycle up to a latency of
-64 cycles.
+With 64 lines in flight and two cycles of the block's own port registers, a
+channel sustains one line a cycle up to an L2 latency of about 62 cycles.
+
+The distributor gives each slice's batches slots in alternate batch-buffer
+macros where it can (the lowest free slot of the macro that the slice's last
+batch did not use, else the lowest free slot), so that one macro is read
+while the other is written. A draw whose base is not line-aligned fetches the
+line at each batch boundary twice, once for each batch, which costs up to one
+line in seven.
 
 Restart scan and start state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -130,32 +140,46 @@ when there is no bank conflict. Conflicts wait in queues of four lookups per
 bank. The miss count and slot base of a group update in one cycle, so that the
 next group sees them.
 
+In a group, each index is compared with the nearest earlier lane on the same
+bank and set, which gives the same result as taking the indices one at a
+time. A lookup is compared with the latest pending insert of the current
+epoch on its set.
+
 The tag macros have no reset. After each reset the slice writes every set of
 every bank invalid (64 cycles, banks in parallel) before it returns its slots
 with ``bat_free``. The epoch is 8 bits wide. When it would wrap from 255 to 0,
 the slice waits until the lookups and inserts of the old epoch are finished,
 writes every set invalid, and only then lets the first group of the new epoch
 enter its lookups. The epoch is kept narrow so that a wrap can be tested in a
-short simulation, at a cost of 64 cycles in every 255 epochs.
+short simulation, at a cost of 64 cycles in every 255 epochs. After reset the
+epoch is 0 and the first batch takes epoch 1.
 
 The group former starts every instance on a new group in the base revision.
 It can also pack the next instance's first indices into the free lanes of a
 group, each lane carrying its own epoch and instance-start marker through the
 lookups, pending misses and inserts, and masking in-group matches between
-lanes of different epochs. That control is held off in the base revision. ECO A
-releases it.
+lanes of different epochs. A group never holds lanes on both sides of an
+epoch wrap. That control is held off in the base revision. ECO A releases it.
 
 Vertex list and primitive codes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each miss writes its index value into the batch's vertex list at its slot, and
-each own index writes its slot code into the connectivity memory in draw
-order. For a continued batch the start state writes slots 0 and 1 of the
-vertex list. A reserved slot that the start state leaves empty is sent with
-index value 0 and named by no code.
+The two vertex-list macros form one two-bank queue of vertex words (even
+words in one macro, odd words in the other), and the two connectivity macros
+one two-bank queue of code words, so that a word can be written into one bank
+while another is read from the other. Each resolved group appends its new
+vertices (in slot order) and its codes (in draw order) through a
+write-combining register. A word holds 8 vertices or 8 codes. A word never
+holds entries of two instances or two batches, so each instance starts on a
+new word. The queues hold 64 words each, enough for the vertices and codes of a
+continued batch (at most 33 words of each), so such a batch can be resolved
+in full while it waits for its start state.
 
-A batch's header counts its vertices as the slots used (including reserved
-ones) and its triangles as follows, for each instance:
+For a continued batch the start state gives slots 0 and 1, which are sent
+from registers ahead of the queued vertices. A reserved slot that the start
+state leaves empty is sent with index value 0 and named by no code.
+
+The batch's triangles are counted as follows, for each instance:
 
 - a list: floor(own indices / 3);
 - a strip or fan: the code stream (carried codes, then own codes) split at
@@ -164,20 +188,29 @@ ones) and its triangles as follows, for each instance:
 Primitive assembler and cluster link
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Vertex list and connectivity memories are double-buffered, so that one batch
-drains while the next is resolved. Once a batch is resolved, and for a
-continued batch once its start state has arrived, the assembler sends its
-header flit, its vertex flits (five slots each) and its primitive flits (21
-codes each), as the interface note lays them out. A flit goes out only with a
-credit. After the last flit the slice pulses ``ret_valid`` with the batch's
-triangle count. The slice frees a slot with ``bat_free`` once it has read the
-slot's indices for the last time.
+The assembler streams each batch while it is being resolved. It sends the
+header once the batch's first result is queued and, for a continued batch,
+its start state has arrived. It then packs vertices to a flit (ten 16-bit values, or five
+32-bit values when wide) and codes 21 to a flit, starting a new flit at each
+instance, and sends a primitive
+flit only after every vertex flit that holds a slot it names. A partly filled
+flit of either kind is sent only at the end of an instance or batch, so the
+packing does not depend on timing. A flit goes out only with a credit. The last
+primitive flit of the batch carries the ``last`` bit, and in the next cycle
+the slice pulses ``ret_valid`` with the batch's triangle count. The slice
+frees a slot with ``bat_free`` once it has read the slot's indices for the
+last time.
+
+A batch is streamed rather than drained after it is resolved, because a
+connectivity macro moves 8 codes a cycle in one direction only. Writing and
+then reading each code through one macro would take two cycles for every
+group, while a primitive flit takes 21 codes in one.
 
 Retirement
 ~~~~~~~~~~
 
-The distributor writes each issued batch's slice, tag, instances and last-of-
-draw flag into an order queue of 64 entries. The scoreboard keeps the retired
+The distributor writes each issued batch's slice, tag, first instance,
+instances and last-of-draw flag into an order queue of 64 entries. The scoreboard keeps the retired
 triangle counts of each slice in order, and releases the head of the order
 queue to the raster link once its slice has retired it. The raster output
 register is loaded whenever ``rast_ready`` is high or the register is empty.
@@ -198,10 +231,12 @@ Rates
 The full rate is 8 x ``LANES`` = 64 indices a clock. With 16-bit indices each
 L2 channel delivers 32 indices a clock, one row's share. With 32-bit indices
 the two channels bound the rate at 32 indices a clock. The cluster link moves
-one flit a clock. A 16-bit list of a regular grid mesh needs about 0.9 flits a
-clock per slice at the full rate, so the link keeps up. A strip or fan without
-reuse needs 1.6 vertex flits a clock at the full rate, so it is link-bound at
-about half the rate. The testbench prints the measured figures.
+one flit a clock. A 192-index batch of a 16-bit list of a wide regular grid
+mesh holds about 66 vertices and needs 1 header, 7 vertex and 10 primitive
+flits, 18 flits in its 24 cycles, so the link keeps up. A 16-bit strip or fan
+without reuse needs 0.8 vertex flits and 0.4 primitive flits a clock at the
+full rate, so it is link-bound near 80%. A 32-bit one needs 1.6 vertex flits
+a clock and is link-bound near half the rate. The testbench prints the measured figures.
 
 Resets
 ------
@@ -218,10 +253,13 @@ batch, line, flit and record in flight is dropped. After the reset:
 
 - the slices write their tags invalid and then return their eight slots;
 - the credit counters hold 16 credits for each cluster;
-- ``draw_ready`` stays low until the core has taken one update from the ring,
-  which the ring side sends whenever the core domain leaves reset. A ring
-  write made while the core was in reset therefore takes effect before the
-  first draw after it.
+- ``draw_ready`` stays low until the core has taken one update from the ring.
+  The core holds a level that asks for an update from its reset until it
+  takes one, and the ring side sends one whenever it sees that level, so
+  even a reset shorter than a ``ring_clk`` cycle gets its update. A ring write
+  made while the core was in reset therefore takes effect before the first
+  draw after it. While ``ring_rst_n`` is also asserted, the draws wait for the
+  ring to leave reset.
 
 Ring reset (``ring_rst_n`` alone)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

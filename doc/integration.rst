@@ -1,0 +1,46 @@
+Integration notes
+=================
+
+These notes are for the chip team that places ``gfe_top``. Port functions and
+formats are in the interface note, behaviour in the specification, and the
+outline and pin sides in the floorplan note.
+
+Clocks and resets
+-----------------
+
+- ``clk`` enters at the middle of the west edge. Port delays are counted from
+  the mean clock arrival at the port registers, so the chip's budgets must be
+  met against that arrival, not against the pin.
+- ``ring_clk`` is asynchronous to ``clk``. The ring ports have 2 ns budgets
+  on ``ring_clk``.
+- ``rst_n`` and ``ring_rst_n`` may be asserted at any time. Both are
+  synchronized inside the block. ``rst_n`` must reset the whole core clock
+  domain of the chip at once: the L2 channels and the cluster receivers must
+  reset with the block, because the block forgets every request and credit.
+
+Assumptions about the neighbours
+--------------------------------
+
+- Each L2 channel returns lines in request order. The rates assume a latency
+  of 40 cycles. Up to 64 requests are outstanding on each channel, so a
+  latency above 64 cycles lowers the rate.
+- Each cluster receiver holds 16 flits and returns one credit for each flit
+  it consumes.
+- The raster distributor may hold ``rast_ready`` low for any time.
+
+Routing and power
+-----------------
+
+- The block routes signals on M1 to M7 and leaves every third M7 track free
+  over its whole outline for the command-processor and L2 buses.
+- M8 and M9 carry the block's power mesh. It is fed at points on M9 at the
+  chip's bump pitch, which the floorplan note states.
+- The static IR-drop limit of 3% per rail is shared as 1% in the slice and 2%
+  at the top.
+
+Hand-off
+--------
+
+Each revision is handed over as GDS, LEF, Liberty at the slow and fast
+corners, the netlist, SPEF and the SDC of each mode, with the pin order file
+and the run records. ``make views`` builds them.
