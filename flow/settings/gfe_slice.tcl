@@ -1,0 +1,73 @@
+# DESIGN
+set design gfe_slice
+set sdc_func constraints/gfe_slice_func.sdc
+set macro_lefs {}
+set macro_slow_libs {}
+foreach master {fakeram7_64x256 fakeram7_128x64 fakeregfile_64x64} {
+    lappend macro_lefs $::env(FLOW_HOME)/platforms/asap7/lef/$master.lef
+    lappend macro_slow_libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$master.lib
+}
+set macro_fast_libs $macro_slow_libs
+set sdc_view constraints/gfe_slice_boundary.sdc
+
+# FLOORPLAN
+# Core from the first synthesis with its scan flops at 55%, and 14 um wider
+# than high so that the top comes out at 2:1. The margin holds the edge pins
+# and the end caps.
+set die_area {0 0 178.74 164.7}
+set core_area {1.08 1.08 177.66 163.62}
+set site asap7sc7p5t
+set halo 2.0
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# MACROS
+# Per group: master, instance pattern, then one place {x y orientation} for
+# each instance in name order. Side columns run from the outer (north) edge
+# inward: batch buffer, vertex list, connectivity. Banks 0-3 stand in the west
+# bank column and 4-7 in the east one, north to south. Every macro has its
+# pins on its west edge, so the west columns are mirrored to face the logic.
+set macro_places {
+    batch_buffer fakeram7_64x256 *u_batch_buffer* {
+        {3.08 114.82 MY} {142.41 114.82 R0}
+    }
+    vertex_list fakeram7_64x256 *u_vertex_list* {
+        {3.08 64.02 MY} {142.41 64.02 R0}
+    }
+    connectivity fakeram7_128x64 *u_connectivity* {
+        {19.61 38.42 MY} {142.41 38.42 R0}
+    }
+    tag_bank fakeregfile_64x64 * {
+        {55.0 116.35 MY} {55.0 84.35 MY} {55.0 52.35 MY} {55.0 20.35 MY}
+        {115.38 116.35 R0} {115.38 84.35 R0} {115.38 52.35 R0} {115.38 20.35 R0}
+    }
+}
+
+# PINS
+set pin_file flow/pins/gfe_slice.pins
+
+# POWER GRID
+# Straps at 5.4 um on M5 and M6 keep the slice's own static drop under its
+# 1% share; the top lands its M7 straps on the M6 pins.
+set grid_pin_layers M6
+set grid_straps {
+    {-layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+    {-layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+}
+set grid_connects {
+    {-layers {M1 M2}}
+    {-layers {M2 M5}}
+    {-layers {M5 M6}}
+}
+set macro_grids {
+    memories {R0 MY} {{-layers {M4 M5}}}
+}
+
+# PLACEMENT
+set place_density 0.62
+# Scan chains by clock port: the scan_in and scan_out bits of each chain.
+set scan_chains {clk {0 1 2 3 4 5 6 7}}
+set scan_exclude {}
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
