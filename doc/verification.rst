@@ -1,0 +1,95 @@
+Verification
+============
+
+The design is checked at three levels: protocol models of the reuse pipeline
+and of the batch messages, written before their RTL; self-checking
+testbenches of the slice and the top against a transaction-level reference
+model; and the sign-off command with the project's own short checks. This
+note gives what each covers and what it leaves out. Results and their runs
+are in the README.
+
+Protocol models
+---------------
+
+``make model`` runs two Murphi models (Debian package rumur) outside CI. Each
+model must end with no error and a parsed state count within five minutes,
+and each of its deliberately broken variants must fail with its own expected
+error, so a model that stops finding faults fails too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - states
+     - checks
+   * - reuse pipeline
+     - 2 lanes, 2 banks of one set, index values 0 to 2, queues of 2,
+       batches of 1 or 2 groups, 1-bit epoch
+     - 1,169,110
+     - every slot equals the in-order result, one owner per slot in an
+       epoch, groups resolve in order, the pipe drains within 13 cycles from
+       every state
+   * - batch messages
+     - 2 slices, 4 batches, 2 slots a slice, 2 credits, order queue of 2
+     - 371,285
+     - records in issue order, no loss or duplicate, credits within bounds,
+       no unexpected message, no deadlock
+
+The pipeline model settled these rules, which the specification and the RTL
+follow:
+
+- A lookup is decided by the latest pending miss of its bank and set, and
+  matches only when index and epoch are both equal. Any other latest entry
+  is a miss without a tag read.
+- A lane evicted inside its own group still goes to its bank, as an insert
+  with no tag read, so that later groups see the eviction.
+- A pending miss stays in the compare through the cycle in which its write
+  lands, because a read of that set in the same cycle returns the old entry.
+- A match on a miss whose group has resolved returns its slot as a hit. Only
+  a match on an unresolved group returns "same as group g, lane l", so group
+  tags cover only the groups in flight.
+- The scrub starts only once every lookup has resolved and every insert has
+  landed. The first group of the new epoch waits in the group register.
+
+Each broken variant gave a counterexample, which the slice testbench repeats
+as a directed sequence (``conflict`` and ``epoch`` runs). Batches are written
+A, B, C, D with their epochs, and a group as (lane 0, lane 1), with index
+values 0 and 2 on one set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - broken rule
+     - sequence
+     - wrong result
+   * - no pending-miss compare
+     - A = (0,0) (0,0)
+     - second group gets slot 1, not 0
+   * - pending miss freed a cycle early
+     - A = (0,0), bubble, (0,0)
+     - second group gets slot 1, not 0
+   * - scrub not waiting for inserts
+     - A = (0,0); B = (0,0); C (wrap) = (1,1); D = (0,1) (0,0)
+     - D's 1 gets slot 0, not 1
+   * - pending compare without epoch
+     - A = (0,0); B = (0,1)
+     - B's 0 and 1 both get slot 0
+   * - in-group eviction not sent to the bank
+     - A = (0,2) (0,0)
+     - second 0 gets slot 0, not 2
+   * - no scrub at the wrap
+     - A = (0,0); B = (1,1); C = (0,1) (0,0)
+     - C's 0 hits A's entry
+
+The message model also caught an order queue without a full check, a credit
+returned twice and a release without the order check.
+
+The models leave out: more than two lanes (the in-group rule is trivial at
+two), more than one set a bank, the 64-cycle scrub, instance runs and ECO A,
+reset in mid-traffic (only power-up with unknown tags), the restart index,
+the vertex and code queues and the cluster back-pressure, flit contents, the
+row bus and ``bat_free`` as the design times it (the model frees a slot at
+retirement, the design when its last read is done). Four index values, three
+groups a batch and three groups in flight were tried and cut, because none
+finished within the five minutes.
