@@ -22,13 +22,14 @@ module gfe_assembler
   output logic code_read,
   input  logic code_read_grant,
   input  logic [1:0][63:0] code_bank_data,
-  input  logic [1:0][3:0] code_bank_side,
+  input  logic [1:0][7:0] code_bank_side,
 
   // DESCRIPTOR AND START STATE
-  output logic drain_done,
+  output logic drain_done,                              // registered, one cycle after the last flit
   input  logic [11:0] drain_tag,
   input  logic [1:0] drain_topology,
   input  logic drain_continued,
+  input  logic drain_wide,
   input  logic [7:0] drain_count,
   input  logic [7:0] drain_instances,
   input  logic [15:0] drain_first_instance,
@@ -71,29 +72,47 @@ module gfe_assembler
   end
 
   // BATCH STATE
+  // The descriptor and start-state views move on one cycle after drain_done, so no header
+  // goes out while drain_done is high.
   logic streaming;                                      // header sent, last flit not yet
   logic [3:0] begun;                                    // batches begun and not yet headed
-  logic [1:0] carried;
+  logic [1:0] drain_carried;
   logic header_ready;
-  logic batch_last;
+  logic batch_continued;
+  logic batch_wide;
+  logic [1:0] batch_carried;
+  logic [7:0] batch_count;
+  logic [7:0] batch_instances;
+  logic last_sent;
 
-  assign carried = drain_continued ? start_carried : 2'd0;
-  assign header_ready = !streaming && begun != 4'd0 && (!drain_continued || start_valid);
+  assign drain_carried = drain_continued ? start_carried : 2'd0;
+  assign header_ready = !streaming && !drain_done && begun != 4'd0 && (!drain_continued || start_valid);
   assign send_header = credit_ok && header_ready;
-  assign drain_done = send_prim && batch_last;
   assign record_pop = drain_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       streaming <= 1'b0;
       begun <= '0;
+      drain_done <= 1'b0;
     end else begin
       if (send_header) begin
         streaming <= 1'b1;
-      end else if (drain_done) begin
+      end else if (last_sent) begin
         streaming <= 1'b0;
       end
       begun <= begun + 4'(batch_begin) - 4'(send_header);
+      drain_done <= last_sent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_header) begin
+      batch_continued <= drain_continued;
+      batch_wide <= drain_wide;
+      batch_carried <= drain_carried;
+      batch_count <= drain_count;
+      batch_instances <= drain_instances;
     end
   end
 
@@ -105,12 +124,11 @@ module gfe_assembler
   logic vertex_read_bank;
   logic [2:0] vertex_offset;
   logic [7:0] vertex_instance;                          // instances finished in the batch
+  logic vertex_done;
   logic vertex_first;
   logic [7:0] slots_sent;
-  logic vertex_done;
 
   assign vertex_read = !vertex_held[vertex_read_bank];
-  assign vertex_done = vertex_instance == drain_instances;
 
   logic [255:0] word0;
   logic [255:0] word1;
@@ -120,9 +138,11 @@ module gfe_assembler
   logic [3:0] count1;
   logic [3:0] left0;
   logic [4:0] both;
+  logic [3:0] vertex_cap;
   logic need1;
-  logic [2:0] vertex_take;
+  logic [3:0] vertex_take;
   logic vertex_instance_end;
+  logic [4:0] vertex_end;
   logic [1:0] vertex_used;                              // words used up by this step
   logic [2:0] vertex_offset_next;
   logic vertex_step_ready;
@@ -137,38 +157,44 @@ module gfe_assembler
   assign count1 = side1 == FULL_WORD ? 4'd8 : side1;
   assign left0 = count0 - 4'(vertex_offset);
   assign both = 5'(left0) + 5'(count1);
+  assign vertex_cap = batch_wide ? 4'd5 : 4'd10;
 
+  // A 16-bit flit of ten values moves the offset by two, so it stays even and the next flit
+  // never reaches past the following word.
   always_comb begin
     need1 = 1'b0;
-    vertex_take = 3'd5;
+    vertex_take = vertex_cap;
     vertex_instance_end = 1'b0;
-    vertex_used = 2'd0;
-    vertex_offset_next = vertex_offset + 3'd5;
     if (side0 != FULL_WORD) begin
-      if (left0 <= 4'd5) begin
-        vertex_take = 3'(left0);
+      if (left0 <= vertex_cap) begin
+        vertex_take = left0;
         vertex_instance_end = 1'b1;
-        vertex_used = 2'd1;
-        vertex_offset_next = 3'd0;
       end
-    end else if (left0 == 4'd5) begin
-      vertex_used = 2'd1;
-    end else if (left0 < 4'd5) begin
+    end else if (left0 < vertex_cap) begin
       need1 = 1'b1;
-      vertex_used = 2'd1;
-      if (side1 != FULL_WORD && both <= 5'd5) begin
-        vertex_take = 3'(both);
+      if (side1 != FULL_WORD && both <= 5'(vertex_cap)) begin
+        vertex_take = 4'(both);
         vertex_instance_end = 1'b1;
-        vertex_used = 2'd2;
-        vertex_offset_next = 3'd0;
       end
+    end
+  end
+
+  assign vertex_end = 5'(vertex_offset) + 5'(vertex_take);
+
+  always_comb begin
+    if (vertex_instance_end) begin
+      vertex_used = need1 ? 2'd2 : 2'd1;
+      vertex_offset_next = 3'd0;
+    end else begin
+      vertex_used = vertex_end[4:3];
+      vertex_offset_next = vertex_end[2:0];
     end
   end
 
   assign vertex_step_ready = streaming && !vertex_done && vertex_held[vertex_bank]
                              && (!need1 || vertex_held[!vertex_bank]);
-  assign vertex_skip = vertex_step_ready && vertex_take == 3'd0;
-  assign vertex_flit_ready = vertex_step_ready && vertex_take != 3'd0;
+  assign vertex_skip = vertex_step_ready && vertex_take == 4'd0;
+  assign vertex_flit_ready = vertex_step_ready && vertex_take != 4'd0;
 
   logic vertex_step;
 
@@ -203,10 +229,12 @@ module gfe_assembler
   always_ff @(posedge clk) begin
     if (send_header) begin
       vertex_instance <= '0;
+      vertex_done <= 1'b0;
       vertex_first <= 1'b1;
       slots_sent <= '0;
     end else if (vertex_step) begin
       vertex_instance <= vertex_instance + 8'(vertex_instance_end);
+      vertex_done <= vertex_instance_end && vertex_instance + 8'd1 == batch_instances;
       vertex_first <= vertex_first && vertex_skip;
       slots_sent <= slots_sent + 8'(vertex_take);
     end
@@ -214,51 +242,79 @@ module gfe_assembler
 
   // VERTEX FLIT
   logic [15:0][31:0] vertex_window;
-  logic [4:0][31:0] entry;
+  logic [9:0][15:0] narrow_entry;
+  logic [4:0][31:0] wide_entry;
   logic [FLIT_BITS-1:0] vertex_flit;
 
   assign vertex_window = {word1, word0};
 
   always_comb begin
-    for (int k = 0; k < 5; k++) begin
-      entry[k] = 3'(k) < vertex_take ? vertex_window[4'(vertex_offset) + 4'(k)] : 32'd0;
+    for (int k = 0; k < 10; k++) begin
+      narrow_entry[k] = 4'(k) < vertex_take ? vertex_window[{vertex_offset[2:1], 1'b0} + 4'(k)][15:0] : 16'd0;
     end
-    if (vertex_first && drain_continued) begin
-      entry[0] = carried != 2'd0 ? start_carry0 : 32'd0;
-      entry[1] = carried == 2'd2 ? start_carry1 : 32'd0;
+    for (int k = 0; k < 5; k++) begin
+      wide_entry[k] = 4'(k) < vertex_take ? vertex_window[4'(vertex_offset) + 4'(k)] : 32'd0;
+    end
+    if (vertex_first && batch_continued) begin
+      narrow_entry[0] = batch_carried != 2'd0 ? start_carry0[15:0] : 16'd0;
+      narrow_entry[1] = batch_carried == 2'd2 ? start_carry1[15:0] : 16'd0;
+      wide_entry[0] = batch_carried != 2'd0 ? start_carry0 : 32'd0;
+      wide_entry[1] = batch_carried == 2'd2 ? start_carry1 : 32'd0;
     end
   end
 
   always_comb begin
     vertex_flit = '0;
     vertex_flit[191:190] = FLIT_VERTEX;
-    vertex_flit[189:187] = vertex_take;
-    vertex_flit[186:179] = vertex_instance;
-    vertex_flit[159:0] = entry;
+    vertex_flit[189:186] = vertex_take;
+    vertex_flit[185:178] = vertex_instance;
+    vertex_flit[159:0] = batch_wide ? wide_entry : narrow_entry;
   end
 
   // CODE STAGING
-  // Code words are staged in registers, read one a cycle while there is room. The room
+  // Code words wait in a ring of registers, read one a cycle while there is room. The room
   // check ignores words leaving in the same cycle to keep the read request off the flit
   // decision.
   logic [STAGE-1:0][63:0] stage_codes;
-  logic [STAGE-1:0][3:0] stage_new;                     // new slots named in each word
+  logic [STAGE-1:0][7:0] stage_named;                   // slots named up to the end of each word
+  logic [2:0] stage_write_pointer;
+  logic [2:0] stage_read_pointer;
+  logic [STAGE-1:0] stage_read_select;                  // one-hot copy of the read pointer
   logic [3:0] stage_count;
   logic code_arrive;
   logic code_arrive_bank;
   logic code_read_bank;
   logic [2:0] code_pop;
+  logic [2:0] plan_pop;                                 // words the next primitive flit uses up
 
   assign code_read = 4'(stage_count) + 4'(code_arrive) < 4'(STAGE);
+
+  // The window of four words is read through the one-hot pointer, which keeps the wide
+  // selects on registers.
+  logic [STAGE-1:0] turned_select;
+
+  always_comb begin
+    for (int e = 0; e < STAGE; e++) begin
+      turned_select[(e + 32'(plan_pop)) % STAGE] = stage_read_select[e];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_count <= '0;
+      stage_write_pointer <= '0;
+      stage_read_pointer <= '0;
+      stage_read_select <= STAGE'(1);
       code_arrive <= 1'b0;
       code_arrive_bank <= 1'b0;
       code_read_bank <= 1'b0;
     end else begin
       stage_count <= stage_count - 4'(code_pop) + 4'(code_arrive);
+      stage_write_pointer <= stage_write_pointer + 3'(code_arrive);
+      stage_read_pointer <= stage_read_pointer + code_pop;
+      if (send_prim) begin
+        stage_read_select <= turned_select;
+      end
       code_arrive <= code_read_grant;
       if (code_read_grant) begin
         code_arrive_bank <= code_read_bank;
@@ -268,92 +324,119 @@ module gfe_assembler
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < STAGE; i++) begin
-      if (4'(i) + 4'(code_pop) < stage_count) begin
-        stage_codes[i] <= stage_codes[i + 32'(code_pop)];
-        stage_new[i] <= stage_new[i + 32'(code_pop)];
-      end else if (code_arrive && 4'(i) + 4'(code_pop) == stage_count) begin
-        stage_codes[i] <= code_bank_data[code_arrive_bank];
-        stage_new[i] <= code_bank_side[code_arrive_bank];
-      end
+    if (code_arrive) begin
+      stage_codes[stage_write_pointer] <= code_bank_data[code_arrive_bank];
+      stage_named[stage_write_pointer] <= code_bank_side[code_arrive_bank];
     end
   end
 
-  // PRIMITIVE FLIT
+  // PRIMITIVE FLIT PLAN
+  // The size and words of the next primitive flit are registered a cycle ahead, both for
+  // the flit that waits and for the one after it, so the send decision only picks one.
   logic [2:0] code_offset;
   logic [7:0] code_left;                                // own codes left in the instance
   logic [7:0] code_instance;
   logic code_first;
-  logic [7:0] named_before;                             // new slots named by the words already used
-  logic [1:0] code_carried;
-  logic [4:0] code_room;
-  logic [4:0] code_take;
-  logic [4:0] code_span;
-  logic [2:0] code_words;
-  logic code_instance_end;
-  logic [4:0][7:0] named_through;
-  logic prim_ready;
+  logic [4:0] plan_take;
+  logic [4:0] plan_span;
+  logic [2:0] plan_words;
+  logic [2:0] plan_end;                                 // stage entry of the flit's last word
+  logic plan_instance_end;
+  logic plan_last;
 
-  assign code_carried = code_first ? carried : 2'd0;
-  assign code_room = 5'd21 - 5'(code_carried);
-  assign code_take = code_left < 8'(code_room) ? 5'(code_left) : code_room;
-  assign code_span = 5'(code_offset) + code_take;
-  assign code_words = 3'((6'(code_span) + 6'd7) >> 3);
-  assign code_instance_end = 8'(code_take) == code_left;
-  assign code_pop = send_prim ? (code_instance_end ? code_words : 3'(code_span >> 3)) : 3'd0;
-  assign batch_last = code_instance_end && code_instance + 8'd1 == drain_instances;
+  logic [2:0] after_offset;
+  logic [7:0] after_left;
+  logic [7:0] after_instance;
+  logic [7:0] after_instances;
+  logic [1:0] after_carried;
+  logic [2:0] after_read_pointer;
+  logic [4:0] after_room;
+  logic [4:0] after_take;
+  logic [4:0] after_span;
+  logic [2:0] after_words;
+  logic after_instance_end;
 
-  // Slots are taken in code order, so the codes up to the end of a word name exactly the
-  // slots counted up to it. Reserved slots of a continued batch count as named.
   always_comb begin
-    logic [7:0] running;
-    running = named_before + (drain_continued ? 8'd2 : 8'd0);
-    for (int j = 0; j <= 4; j++) begin
-      named_through[j] = running;
-      if (j < 4) begin
-        running = running + 8'(stage_new[j]);
-      end
+    if (send_header) begin
+      after_offset = 3'd0;
+      after_left = drain_count;
+      after_instance = 8'd0;
+      after_instances = drain_instances;
+      after_carried = drain_carried;
+      after_read_pointer = stage_read_pointer;
+    end else begin
+      after_offset = plan_instance_end ? 3'd0 : plan_span[2:0];
+      after_left = plan_instance_end ? batch_count : code_left - 8'(plan_take);
+      after_instance = code_instance + 8'(plan_instance_end);
+      after_instances = batch_instances;
+      after_carried = 2'd0;
+      after_read_pointer = stage_read_pointer + plan_pop;
     end
+    after_room = 5'd21 - 5'(after_carried);
+    after_take = after_left < 8'(after_room) ? 5'(after_left) : after_room;
+    after_span = 5'(after_offset) + after_take;
+    after_words = 3'((6'(after_span) + 6'd7) >> 3);
+    after_instance_end = 8'(after_take) == after_left;
   end
-
-  assign prim_ready = streaming && 4'(code_words) <= stage_count
-                      && named_through[code_words] <= slots_sent
-                      && (!batch_last || (vertex_done && record_valid));
 
   always_ff @(posedge clk) begin
-    if (send_header) begin
-      code_offset <= '0;
-      code_left <= drain_count;
-      code_instance <= '0;
-      code_first <= 1'b1;
-      named_before <= '0;
-    end else if (send_prim) begin
-      code_offset <= code_instance_end ? 3'd0 : code_span[2:0];
-      code_left <= code_instance_end ? drain_count : code_left - 8'(code_take);
-      code_instance <= code_instance + 8'(code_instance_end);
-      code_first <= 1'b0;
-      named_before <= named_through[code_pop] - (drain_continued ? 8'd2 : 8'd0);
+    if (send_header || send_prim) begin
+      code_offset <= after_offset;
+      code_left <= after_left;
+      code_instance <= after_instance;
+      code_first <= send_header;
+      plan_take <= after_take;
+      plan_span <= after_span;
+      plan_words <= after_words;
+      plan_pop <= after_instance_end ? after_words : 3'(after_span >> 3);
+      plan_end <= after_read_pointer + after_words - 3'd1;
+      plan_instance_end <= after_instance_end;
+      plan_last <= after_instance_end && after_instance + 8'd1 == after_instances;
     end
   end
 
+  // Slots are taken in code order, so a word names no slot at or above its side. The
+  // reserved slots of a continued batch go in its first vertex flit.
+  logic prim_ready;
+
+  assign code_pop = send_prim ? plan_pop : 3'd0;
+  assign last_sent = send_prim && plan_last;
+  assign prim_ready = streaming && 4'(plan_words) <= stage_count
+                      && stage_named[plan_end] <= slots_sent
+                      && !(code_first && batch_continued && vertex_first)
+                      && (!plan_last || (vertex_done && record_valid));
+
+  logic [1:0] code_carried;
   logic [31:0][7:0] code_window;
   logic [20:0][7:0] code_shifted;
   logic [20:0][7:0] code_field;
   logic [FLIT_BITS-1:0] prim_flit;
 
-  assign code_window = stage_codes[3:0];
+  assign code_carried = code_first ? batch_carried : 2'd0;
 
   always_comb begin
+    code_window = '0;
+    for (int j = 0; j < 4; j++) begin
+      for (int e = 0; e < STAGE; e++) begin
+        if (stage_read_select[(e + STAGE - j) % STAGE]) begin
+          code_window[8*j +: 8] = code_window[8*j +: 8] | stage_codes[e];
+        end
+      end
+    end
     for (int q = 0; q < 21; q++) begin
       code_shifted[q] = code_window[5'(q) + 5'(code_offset)];
     end
     for (int p = 0; p < 21; p++) begin
       if (5'(p) < 5'(code_carried)) begin
         code_field[p] = 8'(p);
-      end else if (5'(p) < 5'(code_carried) + code_take) begin
-        code_field[p] = code_shifted[5'(p) - 5'(code_carried)];
-      end else begin
+      end else if (5'(p) >= 5'(code_carried) + plan_take) begin
         code_field[p] = 8'd0;
+      end else if (code_carried == 2'd0 || p < 1) begin
+        code_field[p] = code_shifted[p];
+      end else if (code_carried == 2'd1 || p < 2) begin
+        code_field[p] = code_shifted[p - 1];
+      end else begin
+        code_field[p] = code_shifted[p - 2];
       end
     end
   end
@@ -361,9 +444,9 @@ module gfe_assembler
   always_comb begin
     prim_flit = '0;
     prim_flit[191:190] = FLIT_PRIM;
-    prim_flit[189:185] = 5'(code_carried) + code_take;
+    prim_flit[189:185] = 5'(code_carried) + plan_take;
     prim_flit[184:177] = code_instance;
-    prim_flit[176] = batch_last;
+    prim_flit[176] = plan_last;
     prim_flit[167:0] = code_field;
   end
 
@@ -378,7 +461,9 @@ module gfe_assembler
     header_flit[175] = drain_continued && start_parity;
     header_flit[150:135] = drain_first_instance;
     header_flit[134:127] = drain_instances;
-    header_flit[126:125] = carried;
+    header_flit[126:125] = drain_carried;
+    header_flit[124] = drain_continued;
+    header_flit[123] = drain_wide;
   end
 
   // ARBITRATION
@@ -412,36 +497,26 @@ module gfe_assembler
   // RETIREMENT
   // Own codes at the head of a continued batch close triangles with the carried codes.
   logic [7:0] prims;
-  logic retire;
-  logic [7:0] retire_prims;
 
   always_comb begin
     prims = record_prims;
-    if (carried == 2'd2 && record_head_good[0]) begin
+    if (batch_carried == 2'd2 && record_head_good[0]) begin
       prims = prims + 8'd1;
     end
-    if (carried != 2'd0 && record_head_good == 2'b11) begin
+    if (batch_carried != 2'd0 && record_head_good == 2'b11) begin
       prims = prims + 8'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      retire <= 1'b0;
       ret_valid <= 1'b0;
       ret_prims <= '0;
     end else begin
-      retire <= drain_done;
-      ret_valid <= retire;
-      if (retire) begin
-        ret_prims <= 16'(retire_prims);
+      ret_valid <= drain_done;
+      if (drain_done) begin
+        ret_prims <= 16'(prims);
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (drain_done) begin
-      retire_prims <= prims;
     end
   end
 

@@ -35,16 +35,16 @@ module gfe_output_writer
   input  logic code_read,
   output logic code_read_grant,
   output logic [1:0][63:0] code_bank_data,
-  output logic [1:0][3:0] code_bank_side
+  output logic [1:0][7:0] code_bank_side               // slots of the batch named up to the word's end
 );
 
   localparam logic [3:0] FULL_WORD = 4'hf;             // vertex side of a word inside an instance
   localparam int RECORDS = 4;
 
-  function automatic logic [3:0] count_ones(input logic [7:0] bits);
+  function automatic logic [3:0] count_ones(input logic [LANES-1:0] bits);
     logic [3:0] total;
     total = '0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < LANES; i++) begin
       total = total + 4'(bits[i]);
     end
     return total;
@@ -80,93 +80,54 @@ module gfe_output_writer
     end
   end
 
-  // CODE WORDS
-  logic [7:0][7:0] code_buffer;                         // write-combining register
+  // CODE PLACEMENT
+  // Positions, word boundaries and sides are worked out as the group is taken, and the
+  // codes are merged into the words one cycle later.
   logic [3:0] code_fill;
-  logic [3:0] code_new;                                 // new slots named in the buffer
+  logic [7:0] code_named;                               // slots named through the open word
   logic [3:0] code_start;
   logic [LANES-1:0][3:0] code_position;
   logic [4:0] code_total;
-  logic [7:0][7:0] code_current;
-  logic [7:0][7:0] code_spill;
-  logic [3:0] code_current_new;
-  logic [3:0] code_spill_new;
   logic code_overflow;
-  logic [7:0][7:0] code_keep;
   logic [3:0] code_keep_fill;
-  logic [3:0] code_keep_new;
+  logic [7:0] named_base;
+  logic [7:0] named_current;
+  logic [7:0] named_keep;
 
   assign code_start = fresh ? 4'd0 : code_fill;
+  assign named_base = first_group ? 8'd0 : code_named;
 
+  // New slots rise in lane order, so the last new lane of a word sets its side.
   always_comb begin
     logic [3:0] running;
     running = code_start;
+    named_current = named_base;
+    named_keep = named_base;
     for (int l = 0; l < LANES; l++) begin
       code_position[l] = running;
       running = running + 4'(res_lane_valid[l]);
+      if (lane_new[l]) begin
+        named_keep = res_lane_code[l] + 8'd1;
+        if (!code_position[l][3]) begin
+          named_current = res_lane_code[l] + 8'd1;
+        end
+      end
     end
     code_total = 5'(code_start) + 5'(count_ones(res_lane_valid));
   end
 
-  always_comb begin
-    code_current_new = fresh ? 4'd0 : code_new;
-    code_spill_new = '0;
-    for (int p = 0; p < 8; p++) begin
-      code_current[p] = fresh ? 8'd0 : code_buffer[p];
-      code_spill[p] = '0;
-    end
-    for (int l = 0; l < LANES; l++) begin
-      if (res_lane_valid[l]) begin
-        if (!code_position[l][3]) begin
-          code_current[code_position[l][2:0]] = res_lane_code[l];
-          code_current_new = code_current_new + 4'(lane_new[l]);
-        end else begin
-          code_spill[code_position[l][2:0]] = res_lane_code[l];
-          code_spill_new = code_spill_new + 4'(lane_new[l]);
-        end
-      end
-    end
-  end
-
   assign code_overflow = code_total >= 5'd8;
-  assign code_keep = code_overflow ? code_spill : code_current;
   assign code_keep_fill = code_overflow ? 4'(code_total - 5'd8) : 4'(code_total);
-  assign code_keep_new = code_overflow ? code_spill_new : code_current_new;
 
   // Up to two words a group, in order: the open word of the last instance, a full word, and
   // the tail of a finished batch. A new instance holds at most eight codes, so never all three.
   logic code_flush;
   logic code_full;
   logic code_tail;
-  logic [1:0] code_write_valid;
-  logic [1:0][63:0] code_write_data;
-  logic [1:0][3:0] code_write_side;
 
   assign code_flush = accept && instance_start && code_fill != 4'd0;
   assign code_full = accept && code_overflow;
   assign code_tail = batch_end && code_keep_fill != 4'd0;
-
-  always_comb begin
-    code_write_valid[0] = code_flush || code_full || code_tail;
-    code_write_valid[1] = (code_flush && code_full) || ((code_flush || code_full) && code_tail);
-    if (code_flush) begin
-      code_write_data[0] = code_buffer;
-      code_write_side[0] = code_new;
-    end else if (code_full) begin
-      code_write_data[0] = code_current;
-      code_write_side[0] = code_current_new;
-    end else begin
-      code_write_data[0] = code_keep;
-      code_write_side[0] = code_keep_new;
-    end
-    if (code_flush && code_full) begin
-      code_write_data[1] = code_current;
-      code_write_side[1] = code_current_new;
-    end else begin
-      code_write_data[1] = code_keep;
-      code_write_side[1] = code_keep_new;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -178,27 +139,22 @@ module gfe_output_writer
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      code_buffer <= code_keep;
-      code_new <= code_keep_new;
+      code_named <= named_keep;
     end
   end
 
-  // VERTEX WORDS
+  // VERTEX PLACEMENT
   // A vertex goes to the position of its slot less the slot of the buffer's first entry, so
   // the first word of a continued batch leaves positions 0 and 1 to the start state. A full
   // word is kept until the next vertex arrives, so that the last word of an instance is
   // always written with its count.
-  logic [7:0][31:0] vertex_buffer;                      // write-combining register
   logic [7:0] vertex_base;                              // slot of entry 0
   logic [3:0] vertex_fill;
   logic [7:0] vertex_start_base;
   logic [3:0] vertex_start_fill;
   logic [LANES-1:0][3:0] vertex_position;
   logic [4:0] vertex_total;
-  logic [7:0][31:0] vertex_current;
-  logic [7:0][31:0] vertex_spill;
   logic vertex_overflow;
-  logic [7:0][31:0] vertex_keep;
   logic [7:0] vertex_keep_base;
   logic [3:0] vertex_keep_fill;
 
@@ -226,54 +182,9 @@ module gfe_output_writer
     end
   end
 
-  always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      vertex_current[p] = fresh ? 32'd0 : vertex_buffer[p];
-      vertex_spill[p] = '0;
-    end
-    for (int l = 0; l < LANES; l++) begin
-      if (lane_new[l]) begin
-        if (!vertex_position[l][3]) begin
-          vertex_current[vertex_position[l][2:0]] = res_lane_index[l];
-        end else begin
-          vertex_spill[vertex_position[l][2:0]] = res_lane_index[l];
-        end
-      end
-    end
-  end
-
   assign vertex_overflow = vertex_total > 5'd8;
-  assign vertex_keep = vertex_overflow ? vertex_spill : vertex_current;
   assign vertex_keep_base = vertex_overflow ? vertex_start_base + 8'd8 : vertex_start_base;
   assign vertex_keep_fill = vertex_overflow ? 4'(vertex_total - 5'd8) : 4'(vertex_total);
-
-  // Every instance ends on a word with its count, even an empty one, so the assembler can
-  // count instances from the vertex words alone.
-  logic vertex_close;
-  logic vertex_tail;
-  logic [3:0] vertex_tail_count;
-  logic [1:0] vertex_write_valid;
-  logic [1:0][255:0] vertex_write_data;
-  logic [1:0][3:0] vertex_write_side;
-
-  assign vertex_close = accept && (instance_start || vertex_overflow);
-  assign vertex_tail = batch_end;
-  assign vertex_tail_count = 4'(res_vertices - vertex_keep_base);
-
-  always_comb begin
-    vertex_write_valid = '0;
-    vertex_write_data[0] = instance_start ? vertex_buffer : vertex_current;
-    vertex_write_side[0] = instance_start ? vertex_fill : FULL_WORD;
-    vertex_write_data[1] = vertex_keep;
-    vertex_write_side[1] = vertex_tail_count;
-    if (vertex_close) begin
-      vertex_write_valid = {vertex_tail, 1'b1};
-    end else if (vertex_tail) begin
-      vertex_write_valid = 2'b01;
-      vertex_write_data[0] = vertex_keep;
-      vertex_write_side[0] = vertex_tail_count;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -285,8 +196,129 @@ module gfe_output_writer
     end
   end
 
+  // GROUP REGISTER
+  logic merge_valid;
+  logic [LANES-1:0] merge_code_valid;
+  logic [LANES-1:0][7:0] merge_code;
+  logic [LANES-1:0][3:0] merge_code_position;
+  logic merge_code_overflow;
+  logic merge_code_flush;
+  logic [1:0] code_write_valid;
+  logic [1:0][7:0] code_write_side;
+  logic [LANES-1:0] merge_vertex_new;
+  logic [LANES-1:0][31:0] merge_index;
+  logic [LANES-1:0][3:0] merge_vertex_position;
+  logic merge_vertex_overflow;
+  logic merge_vertex_flush;
+  logic [1:0] vertex_write_valid;
+  logic [1:0][3:0] vertex_write_side;
+  logic vertex_close;
+  logic [3:0] vertex_tail_count;
+
+  assign vertex_close = accept && (instance_start || vertex_overflow);
+  assign vertex_tail_count = 4'(res_vertices - vertex_keep_base);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_valid <= 1'b0;
+      code_write_valid <= '0;
+      vertex_write_valid <= '0;
+    end else begin
+      merge_valid <= accept;
+      code_write_valid[0] <= code_flush || code_full || code_tail;
+      code_write_valid[1] <= (code_flush && code_full) || ((code_flush || code_full) && code_tail);
+      vertex_write_valid[0] <= vertex_close || batch_end;
+      vertex_write_valid[1] <= vertex_close && batch_end;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (accept) begin
+      merge_code_valid <= res_lane_valid;
+      merge_code <= res_lane_code;
+      merge_code_position <= code_position;
+      merge_code_overflow <= code_overflow;
+      merge_code_flush <= code_flush;
+      merge_vertex_new <= lane_new;
+      merge_index <= res_lane_index;
+      merge_vertex_position <= vertex_position;
+      merge_vertex_overflow <= vertex_overflow;
+      merge_vertex_flush <= instance_start;
+      code_write_side[0] <= code_flush ? code_named : named_current;
+      code_write_side[1] <= code_flush ? named_current : named_keep;
+      if (vertex_close) begin
+        vertex_write_side[0] <= instance_start ? vertex_fill : FULL_WORD;
+      end else begin
+        vertex_write_side[0] <= vertex_tail_count;
+      end
+      vertex_write_side[1] <= vertex_tail_count;
+    end
+  end
+
+  // CODE MERGE
+  // Entries past the fill of a word are never read, so a new word is not cleared.
+  logic [7:0][7:0] code_buffer;                         // write-combining register
+  logic [7:0][7:0] code_current;
+  logic [7:0][7:0] code_spill;
+  logic [7:0][7:0] code_keep;
+  logic [1:0][63:0] code_write_data;
+
+  always_comb begin
+    code_current = code_buffer;
+    code_spill = code_buffer;
+    for (int l = 0; l < LANES; l++) begin
+      if (merge_code_valid[l]) begin
+        if (!merge_code_position[l][3]) begin
+          code_current[merge_code_position[l][2:0]] = merge_code[l];
+        end else begin
+          code_spill[merge_code_position[l][2:0]] = merge_code[l];
+        end
+      end
+    end
+  end
+
+  assign code_keep = merge_code_overflow ? code_spill : code_current;
+
+  // Without a spill the kept word is the current one, so two selects cover every case.
+  assign code_write_data[0] = merge_code_flush ? code_buffer : code_current;
+  assign code_write_data[1] = merge_code_flush ? code_current : code_keep;
+
+  always_ff @(posedge clk) begin
+    if (merge_valid) begin
+      code_buffer <= code_keep;
+    end
+  end
+
+  // VERTEX MERGE
+  logic [7:0][31:0] vertex_buffer;                      // write-combining register
+  logic [7:0][31:0] vertex_current;
+  logic [7:0][31:0] vertex_spill;
+  logic [7:0][31:0] vertex_keep;
+  logic [1:0][255:0] vertex_write_data;
+
+  always_comb begin
+    vertex_current = vertex_buffer;
+    vertex_spill = vertex_buffer;
+    for (int l = 0; l < LANES; l++) begin
+      if (merge_vertex_new[l]) begin
+        if (!merge_vertex_position[l][3]) begin
+          vertex_current[merge_vertex_position[l][2:0]] = merge_index[l];
+        end else begin
+          vertex_spill[merge_vertex_position[l][2:0]] = merge_index[l];
+        end
+      end
+    end
+  end
+
+  assign vertex_keep = merge_vertex_overflow ? vertex_spill : vertex_current;
+
+  // Every instance ends on a word with its count, even an empty one, so the assembler can
+  // count instances from the vertex words alone.
+  assign vertex_write_data[0] = merge_vertex_flush ? vertex_buffer : vertex_current;
+  assign vertex_write_data[1] = vertex_keep;
+
+  always_ff @(posedge clk) begin
+    if (merge_valid) begin
       vertex_buffer <= vertex_keep;
     end
   end
@@ -310,7 +342,7 @@ module gfe_output_writer
 
   gfe_word_queue #(
     .WORD_BITS(64),
-    .SIDE_BITS(4)
+    .SIDE_BITS(8)
   ) u_connectivity (
     .clk(clk),
     .rst_n(rst_n),

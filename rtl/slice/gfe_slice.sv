@@ -83,6 +83,7 @@ module gfe_slice (
   logic [11:0] drain_tag;
   logic [1:0] drain_topology;
   logic drain_continued;
+  logic drain_wide;
   logic [7:0] drain_count;
   logic [7:0] drain_instances;
   logic [15:0] drain_first_instance;
@@ -120,6 +121,7 @@ module gfe_slice (
     .drain_tag(drain_tag),
     .drain_topology(drain_topology),
     .drain_continued(drain_continued),
+    .drain_wide(drain_wide),
     .drain_count(drain_count),
     .drain_instances(drain_instances),
     .drain_first_instance(drain_first_instance),
@@ -192,7 +194,7 @@ module gfe_slice (
   logic code_read;
   logic code_read_grant;
   logic [1:0][63:0] code_bank_data;
-  logic [1:0][3:0] code_bank_side;
+  logic [1:0][7:0] code_bank_side;
 
   gfe_output_writer u_output_writer (
     .clk(clk),
@@ -244,6 +246,7 @@ module gfe_slice (
     .drain_tag(drain_tag),
     .drain_topology(drain_topology),
     .drain_continued(drain_continued),
+    .drain_wide(drain_wide),
     .drain_count(drain_count),
     .drain_instances(drain_instances),
     .drain_first_instance(drain_first_instance),

@@ -39,6 +39,7 @@ module gfe_slice_intake
   output logic [11:0] drain_tag,
   output logic [1:0] drain_topology,
   output logic drain_continued,
+  output logic drain_wide,
   output logic [7:0] drain_count,
   output logic [7:0] drain_instances,
   output logic [15:0] drain_first_instance,
@@ -53,26 +54,46 @@ module gfe_slice_intake
 
   localparam int ENTRIES = 8;
 
-  // COMMAND DECODE
+  // COMMAND REGISTER
+  // A command is registered before it reaches the queues, so the row-bus ports drive one
+  // flop each. Its lines are marked from the cycle after that, which is still before the
+  // upper half of its first line is written.
   logic cmd_take;
+  logic command_valid;
+  logic [CMD_BITS-1:0] command;
   logic descriptor_push;
   logic start_push;
 
-  assign cmd_take = rst_n && cmd_valid && cmd_dest[position];
-  assign descriptor_push = cmd_take && !cmd_data[127];
-  assign start_push = cmd_take && cmd_data[127];
+  assign cmd_take = cmd_valid && cmd_dest[position];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_valid <= 1'b0;
+    end else begin
+      command_valid <= cmd_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_take) begin
+      command <= cmd_data;
+    end
+  end
+
+  assign descriptor_push = command_valid && !command[127];
+  assign start_push = command_valid && command[127];
 
   // LINES NEEDED
   logic [8:0] index_end;
   logic [3:0] lines_needed;
   logic [7:0] need_mask;
 
-  assign index_end = {4'd0, cmd_data[79:75]} + {1'b0, cmd_data[87:80]};
-  assign lines_needed = cmd_data[121] ? 4'((index_end + 9'd15) >> 4) : 4'((index_end + 9'd31) >> 5);
+  assign index_end = {4'd0, command[79:75]} + {1'b0, command[87:80]};
+  assign lines_needed = command[121] ? 4'((index_end + 9'd15) >> 4) : 4'((index_end + 9'd31) >> 5);
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      need_mask[k] = !cmd_data[72] && (4'(k) < lines_needed);
+      need_mask[k] = !command[72] && (4'(k) < lines_needed);
     end
   end
 
@@ -137,18 +158,18 @@ module gfe_slice_intake
       if (descriptor_push && write_pointer == 3'(e)) begin
         lines_seen[e] <= '0;
         lines_wanted[e] <= need_mask;
-        entry_slot[e] <= cmd_data[126:124];
-        entry_topology[e] <= cmd_data[123:122];
-        entry_wide[e] <= cmd_data[121];
-        entry_restart_en[e] <= cmd_data[120];
-        entry_restart[e] <= cmd_data[119:88];
-        entry_count[e] <= cmd_data[87:80];
-        entry_offset[e] <= cmd_data[79:75];
-        entry_continued[e] <= cmd_data[74];
-        entry_keep[e] <= cmd_data[73];
-        entry_instances[e] <= cmd_data[71:64];
-        entry_first_instance[e] <= cmd_data[63:48];
-        entry_tag[e] <= cmd_data[47:36];
+        entry_slot[e] <= command[126:124];
+        entry_topology[e] <= command[123:122];
+        entry_wide[e] <= command[121];
+        entry_restart_en[e] <= command[120];
+        entry_restart[e] <= command[119:88];
+        entry_count[e] <= command[87:80];
+        entry_offset[e] <= command[79:75];
+        entry_continued[e] <= command[74];
+        entry_keep[e] <= command[73];
+        entry_instances[e] <= command[71:64];
+        entry_first_instance[e] <= command[63:48];
+        entry_tag[e] <= command[47:36];
       end else if (line_valid && entry_slot[e] == line_slot) begin
         lines_seen[e][line_number] <= 1'b1;
       end
@@ -181,6 +202,7 @@ module gfe_slice_intake
   assign drain_tag = entry_tag[drain_pointer];
   assign drain_topology = entry_topology[drain_pointer];
   assign drain_continued = entry_continued[drain_pointer];
+  assign drain_wide = entry_wide[drain_pointer];
   assign drain_count = entry_count[drain_pointer];
   assign drain_instances = entry_instances[drain_pointer];
   assign drain_first_instance = entry_first_instance[drain_pointer];
@@ -217,10 +239,10 @@ module gfe_slice_intake
 
   always_ff @(posedge clk) begin
     if (start_push) begin
-      start_entry_carried[start_write_pointer] <= cmd_data[123:122];
-      start_entry_parity[start_write_pointer] <= cmd_data[121];
-      start_entry_carry0[start_write_pointer] <= cmd_data[63:32];
-      start_entry_carry1[start_write_pointer] <= cmd_data[31:0];
+      start_entry_carried[start_write_pointer] <= command[123:122];
+      start_entry_parity[start_write_pointer] <= command[121];
+      start_entry_carry0[start_write_pointer] <= command[63:32];
+      start_entry_carry1[start_write_pointer] <= command[31:0];
     end
   end
 
