@@ -27,48 +27,50 @@ module gfe_batch_buffer
 );
 
   // LINE INTAKE
+  // A line is registered at the port and written a half at a time on the next
+  // two cycles, so that no port reaches the read grant or the macro pins.
   logic beat_take;
-  logic [2:0] beat_own_slot;
-
-  assign beat_take = rst_n && beat_valid && beat_dest[position];
-  assign beat_own_slot = beat_slot[3*position +: 3];
-
-  // The upper half of a line is written on the next cycle. Lines never reach a slice on
-  // consecutive cycles, so the two halves never meet a second line.
+  logic lower_pending;
   logic upper_pending;
-  logic [2:0] upper_slot;
-  logic [2:0] upper_line;
-  logic [WORD_BITS-1:0] upper_data;
+  logic [2:0] line_slot_q;
+  logic [2:0] line_number_q;
+  logic [LINE_BITS-1:0] line_data;
+
+  assign beat_take = beat_valid && beat_dest[position];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      lower_pending <= 1'b0;
       upper_pending <= 1'b0;
     end else begin
-      upper_pending <= beat_take;
+      lower_pending <= beat_take;
+      upper_pending <= lower_pending;
     end
   end
 
+  // Lines never reach a slice on consecutive cycles, so a line is taken only
+  // while the one before it is writing its upper half from the old contents.
   always_ff @(posedge clk) begin
     if (beat_take) begin
-      upper_slot <= beat_own_slot;
-      upper_line <= beat_line;
-      upper_data <= beat_data[LINE_BITS-1:WORD_BITS];
+      line_slot_q <= beat_slot[3*position +: 3];
+      line_number_q <= beat_line;
+      line_data <= beat_data;
     end
   end
 
   assign line_valid = upper_pending;
-  assign line_slot = upper_slot;
-  assign line_number = upper_line;
+  assign line_slot = line_slot_q;
+  assign line_number = line_number_q;
 
   // WRITE SELECT
   logic [1:0] write_macro;
   logic [5:0] write_address;
   logic [WORD_BITS-1:0] write_data;
 
-  assign write_macro[0] = (beat_take && !beat_own_slot[2]) || (upper_pending && !upper_slot[2]);
-  assign write_macro[1] = (beat_take && beat_own_slot[2]) || (upper_pending && upper_slot[2]);
-  assign write_address = beat_take ? {beat_own_slot[1:0], beat_line, 1'b0} : {upper_slot[1:0], upper_line, 1'b1};
-  assign write_data = beat_take ? beat_data[WORD_BITS-1:0] : upper_data;
+  assign write_macro[0] = (lower_pending || upper_pending) && !line_slot_q[2];
+  assign write_macro[1] = (lower_pending || upper_pending) && line_slot_q[2];
+  assign write_address = {line_slot_q[1:0], line_number_q, upper_pending};
+  assign write_data = upper_pending ? line_data[LINE_BITS-1:WORD_BITS] : line_data[WORD_BITS-1:0];
 
   // READ ARBITRATION
   logic read_macro_q;
