@@ -33,7 +33,7 @@ module gfe_distributor
   output load_t allocate_load,
 
   // order queue and start states
-  input  logic order_full,
+  input  logic order_released,          // a record left the scoreboard
   output logic order_push,
   output order_t order_record,
   input  logic start_full,
@@ -355,6 +355,9 @@ module gfe_distributor
   logic [2:0] slot;
   logic has_slot;
   logic credit_ok;
+  logic [SLICES-1:0] has_credit;
+  logic [$clog2(gfe_pkg::ORDER_DEPTH):0] orders_held;
+  logic order_full;
   logic table_ok;
   logic start_ok;
   logic wants_start;
@@ -370,7 +373,7 @@ module gfe_distributor
   assign new_slot = (|other_macro_mask) ? lowest(other_macro_mask) : lowest(slot_mask);
   assign slot = batch.replay ? kept_slot[turn] : new_slot;
   assign has_slot = batch.replay | (|slot_mask);
-  assign credit_ok = credits[turn] >= ($clog2(gfe_pkg::CLUSTER_CREDITS + 1))'(MIN_CREDITS);
+  assign credit_ok = has_credit[turn];
   assign table_ok = batch.run | table_free[row];
   assign wants_start = ~batch.run & (batch.continued | batch.scanned);
   assign start_ok = ~wants_start | ~start_full;
@@ -399,6 +402,28 @@ module gfe_distributor
           end
         end
       end
+    end
+  end
+
+  // CREDITS AND ORDER QUEUE ROOM
+  // The credit counts arrive some cycles old from the cluster ports, which
+  // only delays an issue, because each slice keeps its own credit count for
+  // the link. Orders are counted here from issue until the scoreboard
+  // reports them released, so records on their way east are counted too.
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < SLICES; n++) begin
+      has_credit[n] <= credits[n] >= ($clog2(gfe_pkg::CLUSTER_CREDITS + 1))'(MIN_CREDITS);
+    end
+  end
+
+  assign order_full = orders_held == ($clog2(gfe_pkg::ORDER_DEPTH) + 1)'(gfe_pkg::ORDER_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      orders_held <= '0;
+    end else begin
+      orders_held <= orders_held + ($clog2(gfe_pkg::ORDER_DEPTH) + 1)'(issue)
+                     - ($clog2(gfe_pkg::ORDER_DEPTH) + 1)'(order_released);
     end
   end
 

@@ -36,6 +36,8 @@ module gfe_index_fetch
   typedef struct packed {
     logic [ENTRY_BITS-1:0] entry;
     logic [2:0] line;
+    logic final_line;                           // last line of its load
+    logic [gfe_pkg::ROW_SLICES-1:0] dest;
     logic [1:0] position;
     logic [2:0] slot;
     logic scan;
@@ -107,7 +109,9 @@ module gfe_index_fetch
   logic [ENTRY_BITS-1:0] turn;
   logic [ENTRY_BITS-1:0] chosen;
   logic [gfe_pkg::ROW_SLICES-1:0] last_request_dest;
-  logic [POINTER_BITS:0] outstanding;
+  logic [POINTER_BITS:0] outstanding;   // without the last cycle's request and return
+  logic requested;
+  logic returned;
   logic room;
   logic pick;
   logic picked_valid;
@@ -124,7 +128,8 @@ module gfe_index_fetch
   assign preferred = pending & open & ~overlap;
   assign choices = (|preferred) ? preferred : pending & open;
   assign chosen = next_after(choices, turn);
-  assign room = (outstanding + (POINTER_BITS + 1)'(picked_valid)) < (POINTER_BITS + 1)'(OUTSTANDING);
+  assign room = (outstanding + (POINTER_BITS + 1)'(requested) + (POINTER_BITS + 1)'(picked_valid))
+                < (POINTER_BITS + 1)'(OUTSTANDING);
   assign request = picked_valid & request_ready;
   assign pick = (|(pending & open)) & room & (~picked_valid | request_ready);
 
@@ -151,15 +156,14 @@ module gfe_index_fetch
   // L2 returns in request order, so a queue of routes names each return. The
   // route of a single-slice load carries its destination, so that its entry
   // frees at the last request instead of holding the table for a whole L2
-  // latency. A shared load keeps its entry until the last return. The head
-  // route waits in its own register.
-  route_t routes [OUTSTANDING];
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS:0] stored;
+  // latency. A shared load keeps its entry until the last return. Each route
+  // is registered once before the queue write, to keep the request decision
+  // off the queue's write enables, and carries its destinations, so that the
+  // return decision reads no load entry.
   route_t head;
   logic head_valid;
-  logic refill;
+  logic route_push;
+  route_t route;
   load_t head_load;
   logic [gfe_pkg::ROW_SLICES-1:0] head_dest;
   logic [3*gfe_pkg::ROW_SLICES-1:0] head_slots;
@@ -170,18 +174,35 @@ module gfe_index_fetch
   logic [gfe_pkg::ROW_SLICES-1:0] last_beat_dest;
 
   always_ff @(posedge clk) begin
-    if (request) begin
-      routes[write_pointer] <= '{entry: picked_entry, line: picked_line, position: picked_load.position,
-                                 slot: picked_load.slot, scan: picked_load.scan, shared: picked_load.shared};
-    end
-    if (refill) begin
-      head <= routes[read_pointer];
+    route <= '{entry: picked_entry, line: picked_line, final_line: picked_line == picked_load.last_line,
+               dest: picked_load.shared ? picked_load.dest : gfe_pkg::ROW_SLICES'(1) << picked_load.position,
+               position: picked_load.position, slot: picked_load.slot, scan: picked_load.scan,
+               shared: picked_load.shared};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      route_push <= 1'b0;
+    end else begin
+      route_push <= request;
     end
   end
 
-  assign refill = (stored != '0) & (~head_valid | pop);
+  gfe_queue #(
+    .WIDTH($bits(route_t)),
+    .DEPTH(OUTSTANDING)
+  ) routes (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(route_push),
+    .push_data(route),
+    .head_valid(head_valid),
+    .head_data(head),
+    .pop(pop)
+  );
+
   assign head_load = loads[head.entry];
-  assign head_dest = head.shared ? head_load.dest : gfe_pkg::ROW_SLICES'(1) << head.position;
+  assign head_dest = head.dest;
   assign head_slots = head.shared ? head_load.slots : (3 * gfe_pkg::ROW_SLICES)'(head.slot) << (3 * head.position);
 
   // RETURN
@@ -212,13 +233,9 @@ module gfe_index_fetch
   assign scan_line.valid = pop & head.scan;
   assign scan_line.entry = head.entry;
   assign scan_line.first = head.line == 3'd0;
-  assign scan_line.final_line = head.line == head_load.last_line;
+  assign scan_line.final_line = head.final_line;
   assign scan_line.low = (head.line == 3'd0) ? head_load.offset : 5'd0;
-  assign scan_line.high = (head.line == head_load.last_line) ? head_load.last_position : {~head_load.wide, 4'hf};
-
-  for (genvar k = 0; k < 32; k++) begin : scan_mask
-    assign scan_line.span_mask[k] = (5'(k) >= scan_line.low) & (5'(k) <= scan_line.high);
-  end
+  assign scan_line.high = head.final_line ? head_load.last_position : {~head_load.wide, 4'hf};
 
   assign scan_line.wide = head_load.wide;
   assign scan_line.restart_enable = head_load.restart_enable;
@@ -227,25 +244,17 @@ module gfe_index_fetch
   // POINTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      stored <= '0;
-      head_valid <= 1'b0;
       outstanding <= '0;
+      requested <= 1'b0;
+      returned <= 1'b0;
       picked_valid <= 1'b0;
       turn <= '0;
       last_request_dest <= '0;
       last_beat_dest <= '0;
     end else begin
-      write_pointer <= write_pointer + POINTER_BITS'(request);
-      read_pointer <= read_pointer + POINTER_BITS'(refill);
-      stored <= stored + (POINTER_BITS + 1)'(request) - (POINTER_BITS + 1)'(refill);
-      if (refill) begin
-        head_valid <= 1'b1;
-      end else if (pop) begin
-        head_valid <= 1'b0;
-      end
-      outstanding <= outstanding + (POINTER_BITS + 1)'(request) - (POINTER_BITS + 1)'(pop);
+      requested <= request;
+      returned <= pop;
+      outstanding <= outstanding + (POINTER_BITS + 1)'(requested) - (POINTER_BITS + 1)'(returned);
       if (pick) begin
         picked_valid <= 1'b1;
         turn <= chosen + 1'b1;
@@ -284,7 +293,7 @@ module gfe_index_fetch
               && !loads[e].scan && !loads[e].shared) begin
             busy[e] <= 1'b0;
           end
-          if (pop && head.shared && head.entry == ENTRY_BITS'(e) && head.line == loads[e].last_line) begin
+          if (pop && head.shared && head.final_line && head.entry == ENTRY_BITS'(e)) begin
             busy[e] <= 1'b0;
           end
           if (release_valid && release_entry == ENTRY_BITS'(e)) begin

@@ -40,6 +40,7 @@ module gfe_restart_scan
 
   // RESTART POSITIONS
   logic [LANES-1:0] lane_match;
+  logic [LANES-1:0] in_span;
   logic [LANES-1:0] hit;
   logic any_restart;
   logic [4:0] last_restart;
@@ -57,7 +58,8 @@ module gfe_restart_scan
     end else begin : narrow
       assign match = ~line_near.wide & lane_match[k];
     end
-    assign hit[k] = line_near.restart_enable & match & line_near.span_mask[k];
+    assign in_span[k] = (5'(k) >= line_near.low) & (5'(k) <= line_near.high);
+    assign hit[k] = line_near.restart_enable & match & in_span[k];
   end
 
   always_comb begin
@@ -176,6 +178,8 @@ module gfe_restart_scan
     end
   end
 
-  assign read_summary = batch[read_entry];
+  always_ff @(posedge clk) begin
+    read_summary <= batch[read_entry];
+  end
 
 endmodule

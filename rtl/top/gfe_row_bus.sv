@@ -30,8 +30,10 @@ module gfe_row_bus (
 
   localparam int R = gfe_pkg::ROW_SLICES;
 
-  // One register set per stage: near (positions 0 and 1) and far (positions
-  // 2 and 3). Payload registers have no reset.
+  // The entry register sits in the west region beside index fetch, and one
+  // hop register sits in the strip beside each slice's pins, so that every
+  // slice input leaves a register next to it. Payload registers have no
+  // reset.
   typedef struct packed {
     logic [R-1:0] beat_dest;
     logic [3*R-1:0] beat_slot;
@@ -41,9 +43,12 @@ module gfe_row_bus (
     logic [gfe_pkg::CMD_BITS-1:0] command_data;
   } payload_t;
 
-  logic [1:0] stage_beat_valid;
-  logic [1:0] stage_command_valid;
-  payload_t stage [2];
+  logic entry_beat_valid;
+  logic entry_command_valid;
+  payload_t entry;
+  logic [R-1:0] hop_beat_valid;
+  logic [R-1:0] hop_command_valid;
+  payload_t hop [R];
   payload_t incoming;
 
   assign incoming.beat_dest = beat_dest;
@@ -53,42 +58,48 @@ module gfe_row_bus (
   assign incoming.command_dest = command_dest;
   assign incoming.command_data = command_data;
 
-  // STAGES
+  // ENTRY AND HOPS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_beat_valid <= 2'd0;
-      stage_command_valid <= 2'd0;
+      entry_beat_valid <= 1'b0;
+      entry_command_valid <= 1'b0;
+      hop_beat_valid <= '0;
+      hop_command_valid <= '0;
     end else begin
-      stage_beat_valid <= {stage_beat_valid[0], beat_valid};
-      stage_command_valid <= {stage_command_valid[0], command_valid};
+      entry_beat_valid <= beat_valid;
+      entry_command_valid <= command_valid;
+      hop_beat_valid <= {hop_beat_valid[R-2:0], entry_beat_valid};
+      hop_command_valid <= {hop_command_valid[R-2:0], entry_command_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    stage[0] <= incoming;
-    stage[1] <= stage[0];
+    entry <= incoming;
+    hop[0] <= entry;
+    for (int p = 1; p < R; p++) begin
+      hop[p] <= hop[p-1];
+    end
   end
 
-  assign near_data = stage[0].beat_data;
-  assign far_data = stage[1].beat_data;
+  assign near_data = entry.beat_data;
+  assign far_data = hop[0].beat_data;
 
   // TAPS
   for (genvar p = 0; p < R; p++) begin : tap
-    localparam int S = (p < 2) ? 0 : 1;
-    assign slice_beat_valid[p] = stage_beat_valid[S];
-    assign slice_beat_dest[p] = stage[S].beat_dest;
-    assign slice_beat_slot[p] = stage[S].beat_slot;
-    assign slice_beat_line[p] = stage[S].beat_line;
-    assign slice_beat_data[p] = stage[S].beat_data;
-    assign slice_command_valid[p] = stage_command_valid[S];
-    assign slice_command_dest[p] = stage[S].command_dest;
-    assign slice_command_data[p] = stage[S].command_data;
+    assign slice_beat_valid[p] = hop_beat_valid[p];
+    assign slice_beat_dest[p] = hop[p].beat_dest;
+    assign slice_beat_slot[p] = hop[p].beat_slot;
+    assign slice_beat_line[p] = hop[p].beat_line;
+    assign slice_beat_data[p] = hop[p].beat_data;
+    assign slice_command_valid[p] = hop_command_valid[p];
+    assign slice_command_dest[p] = hop[p].command_dest;
+    assign slice_command_data[p] = hop[p].command_data;
   end
 
   // No slice may take beats on two consecutive cycles.
   always_ff @(posedge clk) begin
-    if (rst_n & stage_beat_valid[0] & stage_beat_valid[1]) begin
-      assert ((stage[0].beat_dest & stage[1].beat_dest) == '0);
+    if (rst_n & entry_beat_valid & hop_beat_valid[0]) begin
+      assert ((entry.beat_dest & hop[0].beat_dest) == '0);
     end
   end
 

@@ -4,9 +4,11 @@ module gfe_scoreboard
 (
   input  logic clk,
   input  logic rst_n,
+
+  // issued batches, in order
   input  logic push,
   input  order_t push_record,
-  output logic full,
+  output logic released,                        // the head record went to the raster port
   input  logic [gfe_pkg::SLICES-1:0] retired,
   input  logic [gfe_pkg::PRIM_COUNT_BITS-1:0] retired_prims [gfe_pkg::SLICES],
   output logic rast_valid,
@@ -14,53 +16,34 @@ module gfe_scoreboard
   output logic [gfe_pkg::RAST_BITS-1:0] rast_data
 );
 
-  localparam int DEPTH = gfe_pkg::ORDER_DEPTH;
-  localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int SLICES = gfe_pkg::SLICES;
   localparam int RETIRE_DEPTH = 8;      // a slice's share of the order queue
 
   // ORDER QUEUE
-  // The head sits in its own register so that the release decision does not
-  // wait for the 64-way read.
-  order_t orders [DEPTH];
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS:0] stored;        // entries in the array
-  logic [POINTER_BITS:0] held;          // entries in the array and the head
+  // The distributor counts the records it has issued and that have not come
+  // back as released, so the queue itself never reports full.
   order_t head;
   logic head_valid;
   logic release_head;
-  logic refill;
 
-  assign full = (held + (POINTER_BITS + 1)'(push)) >= (POINTER_BITS + 1)'(DEPTH);
-  assign refill = (stored != '0) & (~head_valid | release_head);
-
-  always_ff @(posedge clk) begin
-    if (push) begin
-      orders[write_pointer] <= push_record;
-    end
-    if (refill) begin
-      head <= orders[read_pointer];
-    end
-  end
+  gfe_queue #(
+    .WIDTH($bits(order_t)),
+    .DEPTH(gfe_pkg::ORDER_DEPTH)
+  ) orders (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(push),
+    .push_data(push_record),
+    .head_valid(head_valid),
+    .head_data(head),
+    .pop(release_head)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      stored <= '0;
-      held <= '0;
-      head_valid <= 1'b0;
+      released <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + POINTER_BITS'(push);
-      read_pointer <= read_pointer + POINTER_BITS'(refill);
-      stored <= stored + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(refill);
-      held <= held + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(release_head);
-      if (refill) begin
-        head_valid <= 1'b1;
-      end else if (release_head) begin
-        head_valid <= 1'b0;
-      end
+      released <= release_head;
     end
   end
 

@@ -16,7 +16,8 @@ module gfe_start_state
   output logic [1:0] release_valid,
   output logic [ENTRY_BITS-1:0] release_entry,
 
-  // command register, taken when its row has no descriptor this cycle
+  // command register, taken when its row has no descriptor this cycle, and
+  // loaded again only once empty, to keep the grant off its enables
   output logic command_valid,
   output logic command_row,
   output logic [gfe_pkg::ROW_SLICES-1:0] command_dest,
@@ -72,11 +73,13 @@ module gfe_start_state
   end
 
   // SEGMENT STATE
-  // A summary is read into its own register first and merged on the next
+  // The rows' summary reads are registered, so a summary is captured one
+  // cycle after its entry shows done for the head, and merged on the next
   // cycle.
   summary_t segment;
   summary_t summary_q;
   logic captured;
+  logic waited;
   logic capture;
   logic sent;
   logic need_send;
@@ -94,16 +97,14 @@ module gfe_start_state
   assign summary_done = head.row ? row_done[1][head.entry] : row_done[0][head.entry];
 
   assign need_send = head.continued & ~sent;
-  assign slot_free = ~command_valid | command_grant[command_row];
+  assign slot_free = ~command_valid;
   assign send = head_valid & need_send & slot_free;
-  assign capture = head_valid & ~need_send & head.scanned & summary_done & ~captured;
+  assign capture = waited;
   assign merge = captured;
   assign pop = captured | (head_valid & ~need_send & ~head.scanned);
 
   always_ff @(posedge clk) begin
-    if (capture) begin
-      summary_q <= summary;
-    end
+    summary_q <= summary;
     if (merge) begin
       segment <= combine(head.continued ? segment : EMPTY_SUMMARY, summary_q);
     end
@@ -112,9 +113,11 @@ module gfe_start_state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sent <= 1'b0;
+      waited <= 1'b0;
       captured <= 1'b0;
       release_valid <= 2'b00;
     end else begin
+      waited <= head_valid & ~need_send & head.scanned & summary_done & ~captured & ~waited;
       captured <= capture;
       if (send) begin
         sent <= 1'b1;

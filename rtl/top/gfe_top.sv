@@ -63,10 +63,15 @@ module gfe_top (
 
   // RESETS
   // The top's logic and each slice take their own registered copy of the
-  // synchronized core reset, so that all of them leave reset together.
+  // synchronized core reset, so that all of them leave reset together. The
+  // slices' copies sit beside their reset pins and are fed through one
+  // register for each column of slices, so the top's copy goes through a
+  // register as well.
   logic core_rst_n_sync;
   logic ring_rst_n_sync;
+  logic core_rst_n_early;
   logic core_rst_n;
+  logic [R-1:0] column_rst_n;
   logic [SLICES-1:0] slice_rst_n;
 
   gfe_reset_sync core_reset_sync (
@@ -82,8 +87,12 @@ module gfe_top (
   );
 
   always_ff @(posedge clk) begin
-    core_rst_n <= core_rst_n_sync;
-    slice_rst_n <= {SLICES{core_rst_n_sync}};
+    core_rst_n_early <= core_rst_n_sync;
+    core_rst_n <= core_rst_n_early;
+    column_rst_n <= {R{core_rst_n_sync}};
+    for (int n = 0; n < SLICES; n++) begin
+      slice_rst_n[n] <= column_rst_n[n % R];
+    end
   end
 
   // CONFIGURATION RING
@@ -176,10 +185,18 @@ module gfe_top (
   );
 
   // SLICE OUTPUT REGISTERS
+  // Slot releases and retirements are registered beside each slice in the
+  // mid channel and once more on their way to the west or east region.
+  // Retirements of the two western columns take one more register, because
+  // they cross most of the die to the scoreboard.
   logic [SLICES-1:0] slice_free;
   logic [2:0] slice_free_slot [SLICES];
   logic [SLICES-1:0] slice_retired;
   logic [gfe_pkg::PRIM_COUNT_BITS-1:0] slice_retired_prims [SLICES];
+  logic [SLICES-1:0] free_near;
+  logic [2:0] free_slot_near [SLICES];
+  logic [SLICES-1:0] retired_near;
+  logic [gfe_pkg::PRIM_COUNT_BITS-1:0] retired_prims_near [SLICES];
   logic [SLICES-1:0] slot_freed;
   logic [2:0] freed_slot [SLICES];
   logic [SLICES-1:0] retired;
@@ -189,17 +206,54 @@ module gfe_top (
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
+      free_near <= '0;
+      retired_near <= '0;
       slot_freed <= '0;
-      retired <= '0;
     end else begin
-      slot_freed <= slice_free;
-      retired <= slice_retired;
+      free_near <= slice_free;
+      retired_near <= slice_retired;
+      slot_freed <= free_near;
     end
   end
 
   always_ff @(posedge clk) begin
-    freed_slot <= slice_free_slot;
-    retired_prims <= slice_retired_prims;
+    free_slot_near <= slice_free_slot;
+    retired_prims_near <= slice_retired_prims;
+    freed_slot <= free_slot_near;
+  end
+
+  for (genvar n = 0; n < SLICES; n++) begin : retire_path
+    if (n % R < R / 2) begin : west
+      logic valid_middle;
+      logic [gfe_pkg::PRIM_COUNT_BITS-1:0] prims_middle;
+
+      always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+          valid_middle <= 1'b0;
+          retired[n] <= 1'b0;
+        end else begin
+          valid_middle <= retired_near[n];
+          retired[n] <= valid_middle;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        prims_middle <= retired_prims_near[n];
+        retired_prims[n] <= prims_middle;
+      end
+    end else begin : east
+      always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+          retired[n] <= 1'b0;
+        end else begin
+          retired[n] <= retired_near[n];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        retired_prims[n] <= retired_prims_near[n];
+      end
+    end
   end
 
   // CLUSTER PORTS AND CREDITS
@@ -208,6 +262,7 @@ module gfe_top (
   logic [SLICES-1:0] cluster_credit_pin;
   logic [SLICES-1:0] cluster_credit;
   logic [CREDIT_BITS-1:0] credits [SLICES];
+  logic [CREDIT_BITS-1:0] credits_west [SLICES];
 
   assign cluster_credit_pin = {clu7_credit, clu6_credit, clu5_credit, clu4_credit,
                                clu3_credit, clu2_credit, clu1_credit, clu0_credit};
@@ -236,6 +291,11 @@ module gfe_top (
     );
   end
 
+  // Counts cross the die to the distributor through one register.
+  always_ff @(posedge clk) begin
+    credits_west <= credits;
+  end
+
   assign {clu7_valid, clu6_valid, clu5_valid, clu4_valid,
           clu3_valid, clu2_valid, clu1_valid, clu0_valid} = cluster_valid;
   assign clu0_data = cluster_data[0];
@@ -256,9 +316,12 @@ module gfe_top (
   logic [ENTRY_BITS-1:0] free_entry [2];
   logic [1:0] allocate;
   load_t allocate_load;
-  logic order_full;
   logic order_push;
   order_t order_record;
+  logic [1:0] order_push_stage;
+  order_t order_stage [2];
+  logic order_released;
+  logic [1:0] release_stage;
   logic start_full;
   logic start_push;
   start_job_t start_job;
@@ -274,7 +337,7 @@ module gfe_top (
     .fan_length(fan_length),
     .slot_freed(slot_freed),
     .freed_slot(freed_slot),
-    .credits(credits),
+    .credits(credits_west),
     .command_valid(descriptor_valid),
     .command_row(descriptor_row),
     .command_dest(descriptor_dest),
@@ -283,7 +346,7 @@ module gfe_top (
     .free_entry(free_entry),
     .allocate(allocate),
     .allocate_load(allocate_load),
-    .order_full(order_full),
+    .order_released(release_stage[1]),
     .order_push(order_push),
     .order_record(order_record),
     .start_full(start_full),
@@ -435,12 +498,29 @@ module gfe_top (
   end
 
   // SCOREBOARD
+  // Issued records cross the die to the east region, and releases come back,
+  // through two registers each way.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      order_push_stage <= 2'b00;
+      release_stage <= 2'b00;
+    end else begin
+      order_push_stage <= {order_push_stage[0], order_push};
+      release_stage <= {release_stage[0], order_released};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    order_stage[0] <= order_record;
+    order_stage[1] <= order_stage[0];
+  end
+
   gfe_scoreboard scoreboard (
     .clk(clk),
     .rst_n(core_rst_n),
-    .push(order_push),
-    .push_record(order_record),
-    .full(order_full),
+    .push(order_push_stage[1]),
+    .push_record(order_stage[1]),
+    .released(order_released),
     .retired(retired),
     .retired_prims(retired_prims),
     .rast_valid(rast_valid),
@@ -449,15 +529,19 @@ module gfe_top (
   );
 
   // SLICES
-  // Core scan chains 0-7 run through the slices in order. The top's own
-  // flops are stitched into them after synthesis, and chain 8 on ring_clk
-  // is built there too, so it is tied off here.
+  // Core scan chains 0-7 run through row 0 from west to east and back
+  // through row 1 from east to west, so that they leave the last slice next
+  // to the scan pins. The top's own flops are stitched into them after
+  // synthesis, and chain 8 on ring_clk is built there too, so it is tied off
+  // here.
   logic [gfe_pkg::SCAN_CHAINS-1:0] scan_chain [SLICES+1];
 
   assign scan_chain[0] = scan_in[gfe_pkg::SCAN_CHAINS-1:0];
   assign scan_out = {1'b0, scan_chain[SLICES]};
 
   for (genvar n = 0; n < SLICES; n++) begin : slice
+    localparam int LINK = (n < R) ? n : 3 * R - 1 - n;
+
     gfe_slice reuse (
       .clk(clk),
       .rst_n(slice_rst_n[n]),
@@ -478,8 +562,8 @@ module gfe_top (
       .ret_valid(slice_retired[n]),
       .ret_prims(slice_retired_prims[n]),
       .scan_en(scan_en),
-      .scan_in(scan_chain[n]),
-      .scan_out(scan_chain[n+1])
+      .scan_in(scan_chain[LINK]),
+      .scan_out(scan_chain[LINK+1])
     );
   end
 

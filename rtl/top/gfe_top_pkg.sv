@@ -32,7 +32,6 @@ package gfe_top_pkg;
     logic final_line;
     logic [4:0] low;                            // positions of the batch in this line
     logic [4:0] high;
-    logic [31:0] span_mask;                     // the same as a mask
     logic wide;
     logic restart_enable;
     logic [31:0] restart;
