@@ -27,6 +27,9 @@ one slice, and batches are issued to the slices in strict round-robin order:
 batch k after reset goes to slice k mod 8. The distributor waits for the next
 slice in turn when that slice has no free batch-buffer slot, when the credit
 counter of its cluster is 0, or when the scoreboard's order queue is full.
+The credit counters stand beside the cluster ports, so the distributor sees
+each count a few cycles late. That only delays an issue, because each slice
+keeps its own count for the link.
 
 Let s be the index size (2 or 4 bytes), P = 64/s the indices in a line, and
 C = 512/s the indices that a slot holds (256, or 128 when wide). The batch
