@@ -1,0 +1,44 @@
+# SYNTHESIS
+SYNTH_VT ?= LVT RVT
+SYNTH_EFFORT ?= medium
+
+define synth_run
+GFE_BUILD=$(BUILD) GFE_FILES=$(BUILD)/files.f GFE_SDC=$(SYNTH_SDC) \
+GFE_THREADS=$(THREADS) GFE_VT="$(SYNTH_VT)" GFE_EFFORT=$(SYNTH_EFFORT) \
+GFE_BLOCK_LIBS="$(BLOCK_LIBS)" GFE_RESETS="$(RESET_PORTS)" \
+gatesyn --run-record $(BUILD)/1_synth.run.json tools/synth.tcl $(LEVEL)
+endef
+
+# LAYOUT
+PNR_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS)
+
+# SIMULATION
+SIM_RUN = poppy sim --threads $(THREADS)
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so
+# each check runs in a real folder with its inputs copied one level below.
+EQUIV_WALL_S ?= 1800
+
+define equiv_reference
+gatesyn ref --top $(LEVEL) $(foreach box,$(BLACKBOXES),--blackbox $(box)) \
+  $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+  $(foreach port,$(EQUIV_REMOVE_PORTS),--remove-port $(port)) \
+  --findings $(1)/ref.findings -o $(1)/ref.v $$(cat $(BUILD)/files.f)
+endef
+
+define equiv_job
+tclsh tools/eqcheck/job.tcl --top $(LEVEL) --clocks "$(CLOCK_PORTS)" --resets "$(RESET_LEVELS)" \
+  --libs "$(EQUIV_LIBS)" --constants "$(EQUIV_CONSTANTS)" --findings $(1)/in/ref.findings \
+  --wall $(EQUIV_WALL_S) --threads $(THREADS) > $(1)/job.yaml
+endef
+
+define equiv_strip
+tclsh tools/eqcheck/strip_ports.tcl $(1) $(2) $(EQUIV_REMOVE_PORTS)
+endef
+
+define equiv_strip_box
+tclsh tools/eqcheck/strip_box_pins.tcl $(1) $(2) $(EQUIV_BOX_PINS)
+endef
+
+EQUIV_RUN = eqcheck --config job.yaml
