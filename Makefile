@@ -1,0 +1,255 @@
+LEVEL ?= gfe_slice
+LEVELS = gfe_slice gfe_top
+THREADS ?= 4
+BUILD = build/$(LEVEL)
+DESIGN = designs/$(LEVEL).json
+CONFIG = signoff/$(LEVEL).toml
+SYNTH_SDC ?= constraints/$(LEVEL)_func.sdc
+LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+# LEVELS
+# The top holds the slice as a hardened block, timed by its own view once the
+# slice has one.
+ifeq ($(LEVEL),gfe_top)
+BLACKBOXES = gfe_slice
+BLOCK_LIBS = $(wildcard build/gfe_slice/gfe_slice_slow.lib)
+else
+BLACKBOXES =
+BLOCK_LIBS =
+endif
+
+design_list = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join($(1)))' $(DESIGN)
+CLOCK_PORTS = $(shell $(call design_list,c["port"] for c in d["clocks"]))
+RESETS = [d["reset"]] + (d.get("more_resets") or [])
+RESET_PORTS = $(shell $(call design_list,[r["port"] for r in $(RESETS)]))
+RESET_LEVELS = $(shell $(call design_list,[r["port"] + " " + str(int(r["active"] == "high")) for r in $(RESETS)]))
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan pdn scan place cts route final views equiv bench model \
+        check-floorplan early ci signoff clean
+
+all: place
+
+# SYNTHESIS
+RTL = $(shell find rtl -name '*.sv')
+
+$(BUILD)/files.f: $(DESIGN)
+	@mkdir -p $(BUILD)
+	$(call design_list,d["files"]) > $@
+
+$(BUILD)/1_synth.v: $(BUILD)/files.f $(SYNTH_SDC) $(RTL) tools/synth.tcl $(BLOCK_LIBS)
+	@mkdir -p $(BUILD)/logs
+	$(synth_run) > $(BUILD)/logs/1_synth.log 2>&1 || { tail -30 $(BUILD)/logs/1_synth.log; exit 1; }
+	cp $(SYNTH_SDC) $(BUILD)/1_synth.sdc
+	cp $(wildcard constraints/$(LEVEL)_*.sdc) $(BUILD)/
+	cat $(BUILD)/1_synth_figures.txt
+
+synth: $(BUILD)/1_synth.v
+
+# LAYOUT
+# Each stage reads the database of the one before and writes its own.
+define stage
+$(BUILD)/$(1).odb: $(2) flow/$(1).tcl
+	@mkdir -p $(BUILD)/logs
+	GFE_LEVEL=$(LEVEL) GFE_BUILD=$(BUILD) $$(PNR_RUN) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
+
+$(3): $(BUILD)/$(1).odb
+endef
+
+$(eval $(call stage,2_floorplan,$(BUILD)/1_synth.v,floorplan))
+$(eval $(call stage,3_pdn,$(BUILD)/2_floorplan.odb,pdn))
+$(eval $(call stage,4_scan,$(BUILD)/3_pdn.odb,scan))
+$(eval $(call stage,5_place,$(BUILD)/4_scan.odb,place))
+$(eval $(call stage,6_cts,$(BUILD)/5_place.odb,cts))
+$(eval $(call stage,7_route,$(BUILD)/6_cts.odb,route))
+$(eval $(call stage,8_final,$(BUILD)/7_route.odb,final))
+
+flow/%.tcl:
+	@echo "error: the layout script $@ does not exist" >&2
+	@exit 1
+
+# Timing views are written one corner a session, and the slow one also
+# writes the abstract. Sign-off times the top at the typical corner too.
+VIEW_CORNERS = slow fast typical
+VIEWS = $(BUILD)/$(LEVEL)_$(lastword $(VIEW_CORNERS)).lib
+
+$(VIEWS): $(BUILD)/5_place.odb flow/abstract.tcl
+	for corner in $(VIEW_CORNERS); do \
+	  GFE_LEVEL=$(LEVEL) GFE_BUILD=$(BUILD) GFE_CORNER=$$corner $(PNR_RUN) flow/abstract.tcl \
+	    > $(BUILD)/logs/abstract_$$corner.log 2>&1 || { tail -30 $(BUILD)/logs/abstract_$$corner.log; exit 1; }; \
+	done
+
+views: $(VIEWS)
+
+check-floorplan: flow/check_floorplan.tcl
+	GFE_LEVEL=$(LEVEL) GFE_BUILD=$(BUILD) $(PNR_RUN) flow/check_floorplan.tcl
+
+# EQUIVALENCE
+# The last netlist of the flow is proved against the RTL. From the scan stage
+# on, the chains drive scan_out, which the RTL ties low, so those outputs are
+# compared in neither design and scan_en is held at 0. At the top the chains
+# also pass through the slices, whose scan pins then leave the comparison.
+LAST_STAGE = $(firstword $(foreach stage,8_final 7_route 6_cts 5_place 4_scan 3_pdn 2_floorplan,$(if $(wildcard $(BUILD)/$(stage).odb),$(stage))) 1_synth)
+EQUIV_STAGE ?= $(LAST_STAGE)
+EQUIV_DIR ?= $(shell mkdir -p build && realpath build)/$(LEVEL)/equiv_$(EQUIV_STAGE)
+EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+             $(foreach macro,fakeram7_64x256 fakeregfile_64x64 fakeram7_128x64,$(LIB_DIR)/$(macro).lib)
+ifneq ($(filter 4_scan 5_place 6_cts 7_route 8_final,$(EQUIV_STAGE)),)
+EQUIV_REMOVE_PORTS = scan_out
+EQUIV_CONSTANTS = scan_en 0
+EQUIV_BOX_PINS = $(if $(BLACKBOXES),gfe_slice scan_in scan_out)
+endif
+
+equiv: $(BUILD)/1_synth.v
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
+	@echo "equivalence of $(LEVEL) $(EQUIV_STAGE) in $(EQUIV_DIR)"
+	@$(call equiv_reference,$(EQUIV_DIR)/in) > $(EQUIV_DIR)/reference.log 2>&1
+	@if [ $(EQUIV_STAGE) = 1_synth ]; then \
+	  cp $(BUILD)/1_synth.v $(EQUIV_DIR)/in/full.v; \
+	else \
+	  printf 'read_db %s\nwrite_verilog %s\n' $(BUILD)/$(EQUIV_STAGE).odb $(EQUIV_DIR)/in/full.v > $(EQUIV_DIR)/netlist.tcl; \
+	  $(PNR_RUN) $(EQUIV_DIR)/netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1; \
+	fi
+	@$(call equiv_strip,$(EQUIV_DIR)/in/full.v,$(EQUIV_DIR)/in/net.v)
+	@rm $(EQUIV_DIR)/in/full.v
+	@cp -r $(BUILD)/1_synth_stages $(EQUIV_DIR)/in/stages
+	@for stage in $(EQUIV_DIR)/in/stages/*.v; do \
+	  $(call equiv_strip,$$stage,$$stage.new); \
+	  mv $$stage.new $$stage; \
+	done
+	@if [ -n "$(EQUIV_BOX_PINS)" ]; then \
+	  for file in $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/ref.v.boxes $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/in/stages/*.v; do \
+	    $(call equiv_strip_box,$$file,$$file.new) > /dev/null; \
+	    mv $$file.new $$file; \
+	  done; \
+	fi
+	@if [ -n "$(BLACKBOXES)" ]; then \
+	  for stage in $(EQUIV_DIR)/in/stages/*.v; do \
+	    cat $(EQUIV_DIR)/in/ref.v.boxes >> $$stage; \
+	  done; \
+	fi
+	@$(call equiv_job,$(EQUIV_DIR))
+	@cd $(EQUIV_DIR) && $(EQUIV_RUN) > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	@tail -3 $(EQUIV_DIR)/run.log
+
+# SIMULATION
+# Each run of the level's testbench, as the design file lists them.
+BENCH_DIR = $(BUILD)/bench
+BENCH_TOP = $(shell $(call design_list,[d["bench"]["top"]]))
+PERIOD_NS = $(shell $(call design_list,[str(d["clocks"][0]["period_ns"])]))
+
+bench:
+	@mkdir -p $(BENCH_DIR)
+	$(call design_list,d["files"] + [m for x in d["macros"] for m in x.get("model") or []] + d["bench"]["files"]) \
+	  > $(BENCH_DIR)/files.f
+	$(call design_list,d["bench"]["plusargs"]) > $(BENCH_DIR)/runs.txt
+	@failed=0; \
+	while read -r run; do \
+	  name=$$(echo "$$run" | tr -c 'A-Za-z0-9_\n' '_'); \
+	  if $(SIM_RUN) -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) $$run +period_ns=$(PERIOD_NS) \
+	       > $(BENCH_DIR)/$$name.log 2>&1 && [ "$$(tail -1 $(BENCH_DIR)/$$name.log)" = "BENCH PASS" ]; then \
+	    echo "pass $$run"; \
+	  else \
+	    echo "FAIL $$run ($(BENCH_DIR)/$$name.log)"; failed=1; \
+	  fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	exit $$failed
+
+# PROTOCOL MODELS
+model:
+	$(MAKE) -C proto model BUILD=$(abspath build/proto) THREADS=$(THREADS)
+
+# SIGN-OFF
+# The early run judges the latest placed layout, or the netlist before there
+# is one.
+EARLY_INPUT = $(firstword $(wildcard $(BUILD)/5_place.def $(BUILD)/4_scan.def $(BUILD)/3_pdn.def $(BUILD)/2_floorplan.def) $(BUILD)/1_synth.v)
+
+EARLY_OUT ?= build/signoff-early/$(LEVEL)
+
+early:
+	signoff run $(CONFIG) --early $(EARLY_INPUT) -j $(THREADS) --out $(EARLY_OUT)
+
+signoff:
+	$(MAKE) LEVEL=gfe_slice final views
+	signoff run signoff/gfe_slice.toml -j $(THREADS)
+	$(MAKE) LEVEL=gfe_top final
+	signoff run signoff/gfe_top.toml -j $(THREADS)
+
+# CONTINUOUS INTEGRATION
+# Every check is a target that records pass or fail in its own file and never
+# stops the others. A check whose needs did not pass fails without running.
+# The order lets the slice's early run and equivalence go beside the top's
+# layout, and the function checks beside synthesis.
+CI_DIR = build/ci
+CI_JOBS ?= 3
+CI_CHECKS = lock \
+  $(foreach level,$(LEVELS),$(foreach step,function synth floorplan pdn scan place check_floorplan early equiv,$(level).$(step))) \
+  gfe_slice.views
+
+define ci_check
+$(CI_DIR)/status/$(1): $(foreach need,$(2) $(3),$(CI_DIR)/status/$(need))
+	@mkdir -p $(CI_DIR)/status $(CI_DIR)/logs
+	@start=$$$$SECONDS; \
+	for need in $(2); do \
+	  if [ "$$$$(cut -d' ' -f1 $(CI_DIR)/status/$$$$need)" != pass ]; then \
+	    echo "fail 0 needs $$$$need" > $$@; echo "FAIL $(1) (needs $$$$need)"; exit 0; \
+	  fi; \
+	done; \
+	if $(4) > $(CI_DIR)/logs/$(1).log 2>&1; then \
+	  echo "pass $$$$((SECONDS - start))" > $$@; echo "pass $(1) ($$$$((SECONDS - start)) s)"; \
+	else \
+	  echo "fail $$$$((SECONDS - start))" > $$@; echo "FAIL $(1) ($$$$((SECONDS - start)) s, $(CI_DIR)/logs/$(1).log)"; \
+	  tail -12 $(CI_DIR)/logs/$(1).log | sed 's/^/    /'; \
+	fi
+endef
+
+ci_make = $(MAKE) --no-print-directory LEVEL=$(1)
+ci_function = signoff run signoff/$(1).toml --only lock,design,bench -j $(THREADS) --out build/signoff-ci/$(1)
+ci_early = $(call ci_make,$(1)) early EARLY_OUT=build/signoff-ci/$(1).early
+
+$(eval $(call ci_check,lock,,,signoff lock))
+$(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).function,,,$(call ci_function,$(level)))))
+
+$(eval $(call ci_check,gfe_slice.synth,,,$(call ci_make,gfe_slice) synth))
+$(eval $(call ci_check,gfe_slice.floorplan,gfe_slice.synth,,$(call ci_make,gfe_slice) floorplan))
+$(eval $(call ci_check,gfe_slice.pdn,gfe_slice.floorplan,,$(call ci_make,gfe_slice) pdn))
+$(eval $(call ci_check,gfe_slice.scan,gfe_slice.pdn,,$(call ci_make,gfe_slice) scan))
+$(eval $(call ci_check,gfe_slice.place,gfe_slice.scan,,$(call ci_make,gfe_slice) place))
+$(eval $(call ci_check,gfe_slice.views,gfe_slice.place,,$(call ci_make,gfe_slice) views))
+$(eval $(call ci_check,gfe_slice.check_floorplan,gfe_slice.place,,$(call ci_make,gfe_slice) check-floorplan))
+$(eval $(call ci_check,gfe_slice.early,gfe_slice.synth,gfe_slice.place,$(call ci_early,gfe_slice)))
+$(eval $(call ci_check,gfe_slice.equiv,gfe_slice.synth,gfe_slice.place,$(call ci_make,gfe_slice) equiv))
+
+$(eval $(call ci_check,gfe_top.synth,,gfe_slice.views,$(call ci_make,gfe_top) synth))
+$(eval $(call ci_check,gfe_top.floorplan,gfe_top.synth,gfe_slice.views,$(call ci_make,gfe_top) floorplan))
+$(eval $(call ci_check,gfe_top.pdn,gfe_top.floorplan,,$(call ci_make,gfe_top) pdn))
+$(eval $(call ci_check,gfe_top.scan,gfe_top.pdn,,$(call ci_make,gfe_top) scan))
+$(eval $(call ci_check,gfe_top.place,gfe_top.scan,,$(call ci_make,gfe_top) place))
+$(eval $(call ci_check,gfe_top.check_floorplan,gfe_top.place,,$(call ci_make,gfe_top) check-floorplan))
+$(eval $(call ci_check,gfe_top.early,gfe_top.synth,gfe_top.place,$(call ci_early,gfe_top)))
+$(eval $(call ci_check,gfe_top.equiv,gfe_top.synth,gfe_top.place,$(call ci_make,gfe_top) equiv))
+
+ci:
+	@rm -rf $(CI_DIR)/status $(CI_DIR)/logs
+	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix $(CI_DIR)/status/,$(CI_CHECKS)) || true
+	@passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	  if [ "$$(cut -d' ' -f1 $(CI_DIR)/status/$$check 2>/dev/null)" = pass ]; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,71 @@
+Runs
+====
+
+One row for each run that reached a stage, newest last. Slack is at SS with
+5% OCV and the clock uncertainty, in ps. A figure marked (est) rests on the
+typical-only SRAM views. The records below the table explain the runs that
+decided something.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 14 12 10 10 8 8 8 10
+
+   * - run
+     - level
+     - stage
+     - RTL
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - r01
+     - gfe_slice
+     - synthesis
+     - LANES 8
+     - -447 (est)
+     -
+     -
+     -
+     -
+     - 8,439
+   * - r01
+     - gfe_top
+     - synthesis
+     - LANES 8
+     - -178 (est)
+     -
+     -
+     -
+     -
+     - 9,604
+   * - r02
+     - gfe_slice
+     - placement
+     - LANES 8
+     - 0 (est)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 9,265 (58% util.)
+   * - r02
+     - gfe_top
+     - placement
+     - LANES 8
+     - -346 (est)
+     - -69,217
+     - not run
+     - not run
+     - not run
+     - 12,432
+
+Records
+-------
+
+- ``r01_first_synthesis.rst``: first synthesis of both levels, and the choice
+  of LANES.
+- ``r02_first_placement.rst``: first placement of both levels.
+- ``r03_slice_rate.rst``: the slice's rate with the drained output and with
+  the streamed one.

@@ -1,0 +1,70 @@
+include = "signoff/gfe_slice.limits.toml"
+design = "designs/gfe_slice.json"
+
+[files]
+synth = "build/gfe_slice/1_synth.v"
+def = "build/gfe_slice/5_place.def"
+
+# MEMORIES
+# The kit's fakeram views are typical only. The models are our own, because the
+# kit ships empty stubs and a register-file model with the wrong ports.
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib"
+model = ["macros/fakeram7_128x64.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/gfe_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gfe_slice_shift.sdc"]
+
+# SCAN
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the chains are stitched after placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# PORT BUDGETS
+# The top registers every slice port beside the slice, so the slice keeps
+# 150 ps of each core period for the wire to that register.
+[[timing.port]]
+name = ["bat_*", "clu_*", "rst_n", "slice_id*", "ret_*"]
+modes = ["func"]
+input_ns = [0.0, 0.150]
+output_ns = [0.0, 0.150]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
