@@ -120,6 +120,7 @@ module gfe_group_former
   logic [LANES-1:0][LANE_BITS:0] next_quotient;
   logic [LANE_BITS:0] next_step;
   logic [LANE_BITS:0] next_step_quotient;
+  logic [POS_BITS:0] next_step_back;
 
   // CURRENT BATCH
   logic batch_valid;
@@ -139,6 +140,9 @@ module gfe_group_former
   logic [LANES-1:0][LANE_BITS:0] batch_quotient;
   logic [LANE_BITS:0] batch_step;
   logic [LANE_BITS:0] batch_step_quotient;
+  logic [POS_BITS:0] batch_step_back;            // step less count, two's complement
+  logic [EPOCH_BITS-1:0] batch_wrap_instance;    // instance number whose epoch is 0
+  logic [INST_BITS-1:0] batch_final_instance;
   logic head_valid;
   logic [LANES-1:0][31:0] head;
   logic [LANES-1:0][POS_BITS-1:0] position;
@@ -227,7 +231,7 @@ module gfe_group_former
       in_instance[l] = position[l] < POS_BITS'(batch_count);
       same_instance[l] = instance_number[l] == instance_number[0];
       lane_epoch[l] = batch_epoch + instance_number[l][EPOCH_BITS-1:0];
-      wrap_cut[l] = !same_instance[l] && lane_epoch[l] == '0;
+      wrap_cut[l] = !same_instance[l] && instance_number[l][EPOCH_BITS-1:0] == batch_wrap_instance;
       use_head[l] = head_valid && position[l] < POS_BITS'(LANES);
     end
     for (int l = 0; l < LANES; l++) begin
@@ -310,6 +314,14 @@ module gfe_group_former
   assign free_current = form && need_low && (window_end || following_word != {2'b00, current_word});
   assign free_other = form && need_low && window_end && current_word != batch_last_word;
 
+  logic [LANES-1:0][POS_BITS:0] wrapped;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      wrapped[l] = {1'b0, position[l]} + batch_step_back;
+    end
+  end
+
   always_comb begin
     pack_truncated = 1'b0;
     truncate_instance = instance_number[0];
@@ -325,8 +337,8 @@ module gfe_group_former
         if (pack_truncated) begin
           position_next[l] = POS_BITS'(batch_modulo[l]);
           instance_next[l] = truncate_instance + INST_BITS'(batch_quotient[l]);
-        end else if (position[l] + POS_BITS'(batch_step) >= POS_BITS'(batch_count)) begin
-          position_next[l] = position[l] + POS_BITS'(batch_step) - POS_BITS'(batch_count);
+        end else if (!wrapped[l][POS_BITS]) begin
+          position_next[l] = wrapped[l][POS_BITS-1:0];
           instance_next[l] = instance_number[l] + INST_BITS'(batch_step_quotient) + 1'b1;
         end else begin
           position_next[l] = position[l] + POS_BITS'(batch_step);
@@ -344,7 +356,7 @@ module gfe_group_former
           instance_next[l] = instance_number[l];
         end
       end
-      batch_end = instance_next[0] >= INST_BITS'(batch_instances);
+      batch_end = position[0] + POS_BITS'(LANES) >= POS_BITS'(batch_count) && instance_number[0] >= batch_final_instance;
     end
   end
 
@@ -420,6 +432,7 @@ module gfe_group_former
       next_modulo <= lane_modulo(job_count);
       next_quotient <= lane_quotient(job_count);
       {next_step, next_step_quotient} <= group_step(job_count);
+      next_step_back <= (POS_BITS + 1)'(group_step(job_count) >> (LANE_BITS + 1)) - (POS_BITS + 1)'(job_count);
     end
   end
 
@@ -438,6 +451,9 @@ module gfe_group_former
       batch_quotient <= next_quotient;
       batch_step <= next_step;
       batch_step_quotient <= next_step_quotient;
+      batch_step_back <= next_step_back;
+      batch_wrap_instance <= ~last_epoch;
+      batch_final_instance <= INST_BITS'(next_instances) - 1'b1;
       batch_epoch <= last_epoch + 1'b1;
       batch_first <= 1'b1;
       head_valid <= 1'b0;

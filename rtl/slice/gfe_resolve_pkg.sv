@@ -3,11 +3,11 @@ package gfe_resolve_pkg;
   import gfe_pkg::*;
 
   // SIZING
-  localparam int TRACK = 6;                     // groups between the crossbar and the slot update
+  localparam int TRACK = 8;                     // groups between the crossbar and the slot update
   localparam int TAG_BITS = $clog2(TRACK);
   localparam int LANE_BITS = $clog2(LANES);
   localparam int PENDING = LANES;               // misses per bank awaiting their insert, the landed one included
-  localparam int RESULTS = 3;                   // results per bank awaiting collection
+  localparam int RESULTS = 5;                   // results per bank awaiting collection
   localparam int SCRUB_SETS = SETS;
 
   // RESULT KINDS

@@ -48,7 +48,7 @@ module gfe_slot_assign
   logic resolve;
 
   assign stage_tag = write_pointer;
-  assign track_full = track_count == (TAG_BITS + 1)'(TRACK);
+  assign track_full = track_count == (TAG_BITS + 1)'(TRACK) && !resolve;
   assign track_empty = track_count == '0;
 
   always_ff @(posedge clk) begin
@@ -85,7 +85,7 @@ module gfe_slot_assign
 
   // COLLECT
   logic held;                                   // a complete group waits in the slot stage
-  logic [TAG_BITS-1:0] collect_pointer;
+  logic [TAG_BITS-1:0] collect_pointer;       // read_pointer, one further while a group is held
   logic collect_exists;
   logic [LANES-1:0] collect_lookup;
   logic [LANES-1:0][2:0] collect_bank;
@@ -99,13 +99,16 @@ module gfe_slot_assign
   logic transfer;
   logic [LANES-1:0][1:0] held_kind;
   logic [LANES-1:0][7:0] held_value;
+  logic [LANES-1:0] held_lookup;
+  logic [LANES-1:0] held_cross;
+  logic held_first;
+  logic held_continued;
 
   // A group is collected from the stage register while its lookups are still
   // being sent, because a bank holding all of them cannot drain otherwise.
   logic collect_staged;
 
-  assign collect_pointer = held ? following(read_pointer) : read_pointer;
-  assign collect_staged = track_count == (TAG_BITS + 1)'(held);
+  assign collect_staged = collect_pointer == write_pointer && track_count != (TAG_BITS + 1)'(TRACK);
   assign collect_exists = !collect_staged || stage_valid;
   assign collect_lookup = collect_staged ? stage.lookup : track[collect_pointer].lookup;
 
@@ -132,7 +135,11 @@ module gfe_slot_assign
     if (!rst_n) begin
       got <= '0;
       held <= 1'b0;
+      collect_pointer <= '0;
     end else begin
+      if (transfer) begin
+        collect_pointer <= following(collect_pointer);
+      end
       got <= transfer ? '0 : got | arrive;
       if (transfer) begin
         held <= 1'b1;
@@ -153,34 +160,50 @@ module gfe_slot_assign
         held_value[l] <= got[l] ? got_value[l] : arrive_value[l];
       end
     end
+    if (transfer) begin
+      held_lookup <= collect_lookup;
+      held_cross <= collect_staged ? stage.instance_cross : track[collect_pointer].instance_cross;
+      held_first <= collect_staged ? stage.first : track[collect_pointer].first;
+      held_continued <= collect_staged ? stage.continued : track[collect_pointer].continued;
+    end
   end
 
   // SLOT UPDATE
   track_t head;
+  logic spare_valid;                            // a resolved group waits behind the result register
   logic [7:0] base;
   logic [7:0] base_start;
   logic [LANES-1:0] lane_new;
   logic [LANES-1:0][LANE_BITS:0] prefix;
   logic [LANE_BITS:0] misses;
+  logic [LANES:0][7:0] base_plus;
   logic [LANES-1:0][7:0] own_slot;
   logic [LANES-1:0][7:0] slot;
   logic [TRACK-1:0][LANES-1:0][7:0] history;
 
   assign head = track[read_pointer];
-  assign resolve = held && (!res_valid || res_ready);
-  assign base_start = head.first ? (head.continued ? 8'd2 : 8'd0) : base;
+  assign resolve = held && !spare_valid;
+  assign base_start = held_first ? {6'd0, held_continued, 1'b0} : base;
 
   // The instance_cross input forces a miss where a lane's latest match lies in an earlier
   // instance of a packed group. It sits on the slot loop on purpose, so that the
-  // packing control only drives an input that already exists.
+  // packing control only drives an input that already exists. The loop reads
+  // copies taken at the transfer, not the track entry behind read_pointer.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_new[l] = head.lookup[l] && (held_kind[l] == KIND_MISS || head.instance_cross[l]);
+      lane_new[l] = held_lookup[l] && (held_kind[l] == KIND_MISS || held_cross[l]);
     end
     misses = '0;
     for (int l = 0; l < LANES; l++) begin
       prefix[l] = misses;
       misses = misses + (LANE_BITS + 1)'(lane_new[l]);
+    end
+  end
+
+  // Every sum of the base is formed ahead, so lane_new only selects one.
+  always_comb begin
+    for (int k = 0; k <= LANES; k++) begin
+      base_plus[k] = base_start + 8'(k);
     end
   end
 
@@ -191,7 +214,7 @@ module gfe_slot_assign
       same_tag = held_value[l][LANE_BITS +: TAG_BITS];
       same_lane = held_value[l][LANE_BITS-1:0];
       if (lane_new[l]) begin
-        own_slot[l] = base_start + 8'(prefix[l]);
+        own_slot[l] = base_plus[prefix[l]];
       end else if (held_kind[l] == KIND_SAME) begin
         own_slot[l] = history[same_tag][same_lane];
       end else begin
@@ -205,7 +228,7 @@ module gfe_slot_assign
 
   always_ff @(posedge clk) begin
     if (resolve) begin
-      base <= base_start + 8'(misses);
+      base <= base_plus[misses];
       history[read_pointer] <= own_slot;
     end
   end
@@ -215,29 +238,78 @@ module gfe_slot_assign
   assign resolve_slot = own_slot;
 
   // RESULT REGISTER
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      res_valid <= 1'b0;
-      res_lane_valid <= '0;
-      res_batch_last <= 1'b0;
-    end else if (resolve) begin
-      res_valid <= 1'b1;
-      res_lane_valid <= head.valid;
-      res_batch_last <= head.last;
-    end else if (res_ready) begin
-      res_valid <= 1'b0;
+  // A resolved group that finds the result register stalled waits in a spare
+  // register, so the slot update never waits on res_ready, a late input.
+  logic output_free;
+  logic [LANES-1:0][7:0] code;
+  logic [LANES-1:0] spare_lane_valid;
+  logic [LANES-1:0][31:0] spare_lane_index;
+  logic [LANES-1:0][7:0] spare_lane_code;
+  logic [LANES-1:0] spare_lane_new;
+  logic [LANES-1:0] spare_lane_instance_start;
+  logic spare_batch_last;
+  logic [7:0] spare_vertices;
+
+  assign output_free = !res_valid || res_ready;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      code[l] = head.restart[l] ? RESTART_CODE : slot[l];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (resolve) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (output_free) begin
+        res_valid <= resolve || spare_valid;
+        spare_valid <= 1'b0;
+      end else if (resolve) begin
+        spare_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (resolve && !output_free) begin
+      spare_lane_valid <= head.valid;
+      spare_lane_index <= head.index;
+      spare_lane_code <= code;
+      spare_lane_new <= lane_new;
+      spare_lane_instance_start <= head.start;
+      spare_batch_last <= head.last;
+      spare_vertices <= base_plus[misses];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_lane_valid <= '0;
+      res_batch_last <= 1'b0;
+    end else if (output_free && spare_valid) begin
+      res_lane_valid <= spare_lane_valid;
+      res_batch_last <= spare_batch_last;
+    end else if (output_free && resolve) begin
+      res_lane_valid <= head.valid;
+      res_batch_last <= head.last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_free && spare_valid) begin
+      res_lane_index <= spare_lane_index;
+      res_lane_code <= spare_lane_code;
+      res_lane_new <= spare_lane_new;
+      res_lane_instance_start <= spare_lane_instance_start;
+      res_vertices <= spare_vertices;
+    end else if (output_free && resolve) begin
       res_lane_index <= head.index;
+      res_lane_code <= code;
       res_lane_new <= lane_new;
       res_lane_instance_start <= head.start;
-      res_vertices <= base_start + 8'(misses);
-      for (int l = 0; l < LANES; l++) begin
-        res_lane_code[l] <= head.restart[l] ? RESTART_CODE : slot[l];
-      end
+      res_vertices <= base_plus[misses];
     end
   end
 

@@ -79,7 +79,7 @@ module gfe_tag_bank
       logic [QUEUE_BITS:0] from;
       from = (QUEUE_BITS + 1)'(k) + (QUEUE_BITS + 1)'(issue);
       if (from < (QUEUE_BITS + 1)'(queue_count)) begin
-        queue[k] <= queue[from[QUEUE_BITS-1:0]];
+        queue[k] <= issue ? queue[(k + 1 < QUEUE_DEPTH) ? k + 1 : k] : queue[k];
       end else if (from == (QUEUE_BITS + 1)'(queue_count)) begin
         queue[k] <= push[0];
       end else begin
@@ -121,7 +121,10 @@ module gfe_tag_bank
   // The newest pending miss of the set decides, since its insert overwrites
   // whatever the tag word holds.
   logic [5:0] read_set;
+  logic [PENDING-1:0] set_match;
+  logic [PENDING-1:0] entry_match;
   logic pending_hit;
+  logic newest_match;
   pending_t newest;
   result_t outcome;
   logic miss;
@@ -129,11 +132,17 @@ module gfe_tag_bank
   assign read_set = set_of(read_lookup.index);
 
   always_comb begin
+    for (int k = 0; k < PENDING; k++) begin
+      set_match[k] = PENDING_BITS'(k) < pending_count && set_of(pending[k].index) == read_set;
+      entry_match[k] = pending[k].index == read_lookup.index && pending[k].epoch == read_lookup.epoch;
+    end
     pending_hit = 1'b0;
+    newest_match = 1'b0;
     newest = pending[0];
     for (int k = 0; k < PENDING; k++) begin
-      if (PENDING_BITS'(k) < pending_count && set_of(pending[k].index) == read_set) begin
+      if (set_match[k]) begin
         pending_hit = 1'b1;
+        newest_match = entry_match[k];
         newest = pending[k];
       end
     end
@@ -144,7 +153,7 @@ module gfe_tag_bank
     if (read_lookup.forced) begin
       outcome.kind = KIND_MISS;
     end else if (pending_hit) begin
-      if (newest.index == read_lookup.index && newest.epoch == read_lookup.epoch) begin
+      if (newest_match) begin
         if (newest.resolved) begin
           outcome.kind = KIND_HIT;
           outcome.value = newest.slot;
@@ -184,10 +193,8 @@ module gfe_tag_bank
     added.landed = 1'b0;
     added.slot = '0;
     for (int k = 0; k < PENDING; k++) begin
-      logic [PENDING_BITS:0] from;
-      from = (PENDING_BITS + 1)'(k) + (PENDING_BITS + 1)'(landed_pop);
-      if (from < (PENDING_BITS + 1)'(pending_count)) begin
-        pending_next[k] = pending_work[from[PENDING_BITS-1:0]];
+      if (PENDING_BITS'(k) < pending_count - PENDING_BITS'(landed_pop)) begin
+        pending_next[k] = landed_pop ? pending_work[(k + 1 < PENDING) ? k + 1 : k] : pending_work[k];
       end else begin
         pending_next[k] = added;
       end
@@ -217,10 +224,12 @@ module gfe_tag_bank
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < RESULTS; k++) begin
-      logic [RESULT_BITS:0] from;
-      from = (RESULT_BITS + 1)'(k) + (RESULT_BITS + 1)'(taken);
-      if (from < (RESULT_BITS + 1)'(result_count)) begin
-        result_queue[k] <= result_queue[from[RESULT_BITS-1:0]];
+      if (RESULT_BITS'(k) < result_count - RESULT_BITS'(taken)) begin
+        case (taken)
+          2'd0: result_queue[k] <= result_queue[k];
+          2'd1: result_queue[k] <= result_queue[(k + 1 < RESULTS) ? k + 1 : k];
+          default: result_queue[k] <= result_queue[(k + 2 < RESULTS) ? k + 2 : k];
+        endcase
       end else begin
         result_queue[k] <= outcome;
       end
