@@ -158,8 +158,17 @@ module gfe_restart_scan
     end
   end
 
+  // ASSERTIONS
+  logic [15:0] reset_mark;
+
   always_ff @(posedge clk) begin
-    if (rst_n & summary_valid & far_valid) begin
+    if (!rst_n) begin
+      reset_mark <= RESET_MARK;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n & (reset_mark == RESET_MARK) & summary_valid & far_valid) begin
       assert (far_entry != summary_entry);
     end
   end

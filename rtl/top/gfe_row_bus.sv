@@ -96,9 +96,18 @@ module gfe_row_bus (
     assign slice_command_data[p] = hop[p].command_data;
   end
 
+  // ASSERTIONS
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_mark <= gfe_top_pkg::RESET_MARK;
+    end
+  end
+
   // No slice may take beats on two consecutive cycles.
   always_ff @(posedge clk) begin
-    if (rst_n & entry_beat_valid & hop_beat_valid[0]) begin
+    if (rst_n & (reset_mark == gfe_top_pkg::RESET_MARK) & entry_beat_valid & hop_beat_valid[0]) begin
       assert ((entry.beat_dest & hop[0].beat_dest) == '0);
     end
   end

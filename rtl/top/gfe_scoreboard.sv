@@ -47,6 +47,15 @@ module gfe_scoreboard
     end
   end
 
+  // ASSERTION ENABLE
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_mark <= RESET_MARK;
+    end
+  end
+
   // RETIRED TRIANGLE COUNTS
   logic [gfe_pkg::PRIM_COUNT_BITS-1:0] counts [SLICES][RETIRE_DEPTH];
   logic [2:0] count_write [SLICES];
@@ -76,7 +85,7 @@ module gfe_scoreboard
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n & retired[n]) begin
+      if (rst_n & (reset_mark == RESET_MARK) & retired[n]) begin
         assert (waiting[n] != 4'(RETIRE_DEPTH) || take[n]);
       end
     end

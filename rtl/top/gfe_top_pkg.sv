@@ -5,6 +5,11 @@ package gfe_top_pkg;
   localparam int ENTRY_BITS = 3;
   localparam int MIN_CREDITS = 1;               // cluster credits needed to issue a batch
 
+  // Assertions wait until reset has loaded this mark. Its bits are mixed, so
+  // flops that start all ones or all zeros never match it and random ones
+  // seldom do.
+  localparam logic [15:0] RESET_MARK = 16'h5ac3;
+
   // LINE LOAD OF ONE ROW
   // One batch, or the shared load of an instanced draw with one slot for
   // each row position that takes part.
