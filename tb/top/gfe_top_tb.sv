@@ -441,17 +441,31 @@ module gfe_top_tb;
 
   // L2 CHANNELS
   // Lines of one batch go in line order, while batches may take turns, so a request must be
-  // the first line still due of some batch.
+  // the first line still due of some batch. Two batches can share a boundary line, so a
+  // request that matches several is credited to the one with the most lines left, which
+  // never strands a later request.
   function automatic int find_line(int r, bit [LINE_ADDR_BITS-1:0] address);
     bit passed [int];
+    int found;
+    int found_left;
+    found = -1;
+    found_left = 0;
     foreach (pending_lines[r][k]) begin
       if (!passed.exists(pending_lines[r][k].batch)) begin
-        if (pending_lines[r][k].address == address)
-          return k;
+        if (pending_lines[r][k].address == address) begin
+          int left;
+          left = 0;
+          for (int j = k; j < pending_lines[r].size() && pending_lines[r][j].batch == pending_lines[r][k].batch; j++)
+            left++;
+          if (left > found_left) begin
+            found = k;
+            found_left = left;
+          end
+        end
         passed[pending_lines[r][k].batch] = 1'b1;
       end
     end
-    return -1;
+    return found;
   endfunction
 
   function automatic void serve_l2(int r);
