@@ -293,7 +293,9 @@ module gfe_assembler
   // selects on registers.
   logic [STAGE-1:0] turned_select;
 
+  // The default keeps the variable-index writes from reading their own output.
   always_comb begin
+    turned_select = '0;
     for (int e = 0; e < STAGE; e++) begin
       turned_select[(e + 32'(plan_pop)) % STAGE] = stage_read_select[e];
     end

@@ -8,6 +8,7 @@ module gfe_slice_tb;
   localparam int SCRUB_CYCLES = SETS;
   localparam int ERROR_LIMIT = 8;
   localparam int STALL_LIMIT = 5000;            // cycles without any output while work is due
+  localparam int LATE_LINE_CYCLES = 100;        // hold on the last line of a batch that asks for it
 
   // SLICE PORTS
   logic clk;
@@ -76,7 +77,9 @@ module gfe_slice_tb;
   bit [DRAW_BITS-1:0] draw_commands[$];
   bit [31:0] draw_settings[$];                  // est_list, est_strip, est_fan, vert_budget
   bit draw_isolated[$];                         // runs alone, every slot returned before and after
+  bit draw_late_line[$];                        // last line of each batch held back
   bit [39:0] next_base;
+  int epochs_used;                              // epochs of the draws so far, one an instance
 
   // BATCHES IN FLIGHT
   typedef enum logic [1:0] {SLOT_RESET, SLOT_FREE, SLOT_BUSY} slot_state_t;
@@ -84,6 +87,7 @@ module gfe_slice_tb;
   gfe_ref_batch slot_owner [SLOTS];             // last batch sent for the slot
   gfe_ref_batch slot_loader [SLOTS];            // batch whose lines fill the slot
   int slot_line_next [SLOTS];
+  int slot_line_cycle [SLOTS];                  // cycle of the slot's latest line
   int slot_owner_cycle [SLOTS];
   int kept_slot;
   int kept_number;
@@ -103,6 +107,7 @@ module gfe_slice_tb;
   int state_cycle [int];
   bit retired [int];
   bit barrier_after [int];
+  bit late_line [int];
   int retire_cycle [int];
 
   // CLUSTER RECEIVER
@@ -184,6 +189,8 @@ module gfe_slice_tb;
                                              restart, 12'(random_word())));
     draw_settings.push_back({model.est_list, model.est_strip, model.est_fan, model.vert_budget});
     draw_isolated.push_back(1'b0);
+    draw_late_line.push_back(1'b0);
+    epochs_used += (instances > 1) ? instances : 1;
     next_base = ((base + 40'(values.size() * size) + 40'd63) & ~40'd63) + 40'(64 * (1 + random_below(3)));
   endfunction
 
@@ -349,6 +356,17 @@ module gfe_slice_tb;
     values.delete();
     random_values(36, 30, 0, values);
     add_draw(values, TOPO_LIST, 1'b0, 9, 1'b0, 32'd0, 0);
+
+    // instances of 64 to 68 indices, read again from the slot for each instance
+    values.delete();
+    random_values(65, 40, 0, values);
+    add_draw(values, TOPO_LIST, 1'b0, 5, 1'b0, 32'd0, 9);
+    values.delete();
+    random_values(68, 50, 0, values);
+    add_draw(values, TOPO_STRIP, 1'b0, 4, 1'b0, 32'd0, 0);
+    values.delete();
+    random_values(64, 40, 100, values);
+    add_draw(values, TOPO_LIST, 1'b1, 3, 1'b0, 32'd0, 0);
   endfunction
 
   // BANK CONFLICTS
@@ -401,6 +419,60 @@ module gfe_slice_tb;
         values[k] = colliding_value(3, 0, 0);
       add_draw(values, (d != 0) ? TOPO_FAN : TOPO_STRIP, 1'b0, 1, 1'b1, colliding_value(3, 0, 0), 2);
     end
+
+    build_model_cases(0, 0, 0);
+    build_model_cases(5, 45, 14);
+  endfunction
+
+  // PROTOCOL MODEL COUNTEREXAMPLES
+  // The model's values 0 and 2 share one bank and set and its 1 sits on the next bank. A model
+  // group of two lanes fills lanes 2 and 3 with values on banks of their own, and groups of
+  // those values alone leave the family's banks idle for a cycle each.
+  function automatic void model_family(int bank, int set, output bit [31:0] family[3],
+                                       output bit [31:0] fill[4]);
+    family[0] = colliding_value(bank, set, 0);
+    family[1] = colliding_value((bank + 1) % 8, set, 0);
+    family[2] = colliding_value(bank, set, 1);
+    for (int k = 0; k < 4; k++)
+      fill[k] = colliding_value((bank + 2 + k) % 8, 33, k);
+  endfunction
+
+  function automatic void add_list(bit [31:0] values[$], int offset);
+    add_draw(values, TOPO_LIST, 1'b0, 1, 1'b0, 32'd0, offset);
+  endfunction
+
+  function automatic void build_model_cases(int bank, int set, int offset);
+    bit [31:0] family[3];
+    bit [31:0] fill[4];
+    bit [31:0] zero;
+    bit [31:0] one;
+    bit [31:0] two;
+    bit [31:0] values[$];
+    model_family(bank, set, family, fill);
+    {zero, one, two} = {family[0], family[1], family[2]};
+
+    // no pending-miss compare: A = (0,0) (0,0)
+    add_list('{zero, zero, fill[0], fill[1], zero, zero}, offset);
+    add_list('{zero, zero, zero, zero, zero, zero, zero, zero}, offset);
+
+    // pending miss freed a cycle early: A = (0,0), bubble, (0,0)
+    for (int bubble = 1; bubble <= 4; bubble++) begin
+      values = '{zero, zero, fill[0], fill[1]};
+      for (int k = 0; k < bubble; k++)
+        values = {values, fill[0], fill[1], fill[2], fill[3]};
+      values = {values, zero, zero};
+      add_list(values, offset);
+    end
+
+    // pending compare without epoch: A = (0,0); B = (0,1)
+    add_list('{zero, zero}, offset);
+    add_list('{zero, one}, offset);
+    add_list('{zero, zero, fill[0], fill[1]}, offset);
+    add_list('{zero, one, fill[0], fill[1]}, offset);
+
+    // in-group eviction not sent to the bank: A = (0,2) (0,0)
+    add_list('{zero, two, fill[0], fill[1], zero, zero}, offset);
+    add_list('{zero, two, zero, two, zero, zero, two, zero}, offset);
   endfunction
 
   // EPOCH WRAP
@@ -419,11 +491,45 @@ module gfe_slice_tb;
       values = '{32'd65, 32'd74, 32'd5, 32'd83, 32'd92, 32'd101, 32'd110, 32'd5, 32'd5};
       add_draw(values, TOPO_LIST, 1'b0, 1, 1'b0, 32'd0, 0);
     end
+    build_model_wraps(0, 0);
+    build_model_wraps(5, 45);
     begin
       bit [31:0] values[$];
       random_values(300, 100, 0, values);
       add_draw(values, TOPO_LIST, 1'b0, 1, 1'b0, 32'd0, 0);
     end
+  endfunction
+
+  // Short instanced draws on bank 7 use up epochs between the cases.
+  function automatic void burn_epochs(int epochs);
+    if (epochs > 0)
+      add_draw('{32'd7, 32'd15, 32'd7}, TOPO_LIST, 1'b0, epochs, 1'b0, 32'd0, 0);
+  endfunction
+
+  function automatic void advance_to_epoch(int epoch);
+    burn_epochs((((epoch - 1 - epochs_used) % 256) + 256) % 256);
+  endfunction
+
+  function automatic void build_model_wraps(int bank, int set);
+    bit [31:0] family[3];
+    bit [31:0] fill[4];
+    bit [31:0] zero;
+    bit [31:0] one;
+    model_family(bank, set, family, fill);
+    {zero, one} = {family[0], family[1]};
+
+    // scrub not waiting for inserts: A = (0,0); B = (0,0); C (wrap) = (1,1); D = (0,1) (0,0)
+    advance_to_epoch(254);
+    add_list('{zero, zero}, 0);
+    add_list('{zero, zero}, 0);
+    add_list('{one, one}, 0);
+    add_list('{zero, one, fill[0], fill[1], zero, zero}, 0);
+
+    // no scrub at the wrap: A = (0,0); B = (1,1); C = (0,1) (0,0), C in A's epoch number
+    add_list('{zero, zero}, 0);
+    add_list('{one, one}, 0);
+    burn_epochs(254);
+    add_list('{zero, one, fill[0], fill[1], zero, zero}, 0);
   endfunction
 
   // 32-BIT INDICES
@@ -525,6 +631,20 @@ module gfe_slice_tb;
     values = '{32'd4, 32'd9, 32'd4, 32'd12, 32'd30, 32'd9, 32'd1, 32'd2};
     add_draw(values, TOPO_LIST, 1'b0, 1, 1'b0, 32'd0, 0);
     draw_isolated[draw_isolated.size() - 1] = 1'b1;
+
+    // lone four-line batches with the last line late, one for each descriptor entry and a wide one
+    for (int k = 0; k < 9; k++) begin
+      values.delete();
+      if (k < 8) begin
+        random_values(100 + k, 60, 0, values);
+        add_draw(values, TOPO_LIST, 1'b0, 1, 1'b0, 32'd0, 2 * k);
+      end else begin
+        random_values(55, 60, 0, values);
+        add_draw(values, TOPO_LIST, 1'b1, 1, 1'b0, 32'd0, 5);
+      end
+      draw_isolated[draw_isolated.size() - 1] = 1'b1;
+      draw_late_line[draw_late_line.size() - 1] = 1'b1;
+    end
   endfunction
 
   // RANDOM MIX
@@ -577,6 +697,7 @@ module gfe_slice_tb;
     {saved[0], saved[1], saved[2], saved[3]} = {model.est_list, model.est_strip, model.est_fan, model.vert_budget};
     model.reset();
     barrier_after.delete();
+    late_line.delete();
     foreach (draw_commands[d]) begin
       int first_batch;
       first_batch = model.batch_count;
@@ -587,6 +708,9 @@ module gfe_slice_tb;
           barrier_after[first_batch - 1] = 1'b1;
         barrier_after[model.batch_count - 1] = 1'b1;
       end
+      if (draw_late_line[d])
+        for (int b = first_batch; b < model.batch_count; b++)
+          late_line[b] = 1'b1;
     end
     {model.est_list, model.est_strip, model.est_fan, model.vert_budget} = {saved[0], saved[1], saved[2], saved[3]};
     send_queue.delete();
@@ -604,6 +728,7 @@ module gfe_slice_tb;
       slot_owner[s] = null;
       slot_loader[s] = null;
       slot_line_next[s] = 0;
+      slot_line_cycle[s] = 0;
       slot_owner_cycle[s] = 0;
     end
     kept_slot = -1;
@@ -916,6 +1041,15 @@ module gfe_slice_tb;
     end
   endtask
 
+  // The last line of a marked batch comes long after the others, so a job that started
+  // without it would read the slot's old contents.
+  function automatic bit line_held(int slot);
+    gfe_ref_batch loader;
+    loader = slot_loader[slot];
+    return late_line.exists(loader.number) && loader.lines.size() > 1 &&
+           slot_line_next[slot] == loader.lines.size() - 1 && cycle < slot_line_cycle[slot] + LATE_LINE_CYCLES;
+  endfunction
+
   task automatic drive_beat();
     int slot;
     slot = -1;
@@ -924,7 +1058,7 @@ module gfe_slice_tb;
       int open_slots[$];
       for (int s = 0; s < SLOTS; s++)
         if (slot_state[s] == SLOT_BUSY && slot_loader[s] != null && slot_line_next[s] < slot_loader[s].lines.size() &&
-            descriptor_cycle[slot_loader[s].number] < cycle)
+            descriptor_cycle[slot_loader[s].number] < cycle && !line_held(s))
           open_slots.push_back(s);
       if (open_slots.size() > 0) begin
         if (random_slots) begin
@@ -955,6 +1089,7 @@ module gfe_slice_tb;
       bat_beat_data <= memory.read_line(loader.lines[slot_line_next[slot]]);
       if (slot_line_next[slot] == 0)
         first_line_cycle[loader.number] = cycle;
+      slot_line_cycle[slot] = cycle;
       slot_line_next[slot]++;
       if (slot_line_next[slot] == loader.lines.size())
         lines_done_cycle[loader.number] = cycle;
@@ -1148,6 +1283,7 @@ module gfe_slice_tb;
     cycle_limit = 60000;
     slice_id = 3'd5;
     next_base = 40'h3_4567_8000;
+    epochs_used = 0;
     model = new();
     model.slice_count = 1;
     memory = new();
