@@ -212,7 +212,7 @@ $(CI_DIR)/status/$(1): $(foreach need,$(2) $(3),$(CI_DIR)/status/$(need))
 endef
 
 ci_make = $(MAKE) --no-print-directory LEVEL=$(1)
-ci_function = signoff run signoff/$(1).toml --only lock,design,bench -j $(THREADS) --out build/signoff-ci/$(1)
+ci_function = signoff run signoff/$(1).toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff-ci/$(1)
 ci_early = $(call ci_make,$(1)) early EARLY_OUT=build/signoff-ci/$(1).early
 
 $(eval $(call ci_check,lock,,,signoff lock))
