@@ -15,6 +15,10 @@ PNR_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS)
 # SIMULATION
 SIM_RUN = poppy sim --threads $(THREADS)
 
+# The four-state check relies on the simulator's default start, in which
+# every register and memory is unknown, so no start-state option is given.
+FOURSTATE_RUN = poppy sim --threads $(THREADS)
+
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so
 # each check runs in a real folder with its inputs copied one level below.
