@@ -31,7 +31,7 @@ RESET_LEVELS = $(shell $(call design_list,[r["port"] + " " + str(int(r["active"]
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn scan place cts route final views equiv bench model \
+.PHONY: all synth floorplan pdn scan place cts route final views equiv bench fourstate model \
         check-floorplan early ci signoff clean
 
 all: place
@@ -162,6 +162,36 @@ bench:
 	  fi; \
 	done < $(BENCH_DIR)/runs.txt; \
 	exit $$failed
+
+# FOUR-STATE CHECK
+# The level's check starts with every register and memory unknown, applies
+# reset and a short burst of traffic, and fails on an unknown control output.
+# FOURSTATE_PATCH names a patch in tests/cases/ that is applied to a copy of
+# the RTL first, for a case that must fail.
+FOURSTATE_PATCH ?=
+FOURSTATE_DIR = build/fourstate/$(LEVEL)$(if $(FOURSTATE_PATCH),-$(basename $(notdir $(FOURSTATE_PATCH))))
+
+fourstate:
+	@rm -rf $(FOURSTATE_DIR)
+	@mkdir -p $(FOURSTATE_DIR)/src
+	$(call design_list,d["files"] + [m for x in d["macros"] for m in x.get("model") or []]) \
+	  > $(FOURSTATE_DIR)/sources.txt
+	@if [ -n "$(FOURSTATE_PATCH)" ]; then \
+	  xargs -a $(FOURSTATE_DIR)/sources.txt cp --parents -t $(FOURSTATE_DIR)/src; \
+	  patch -d $(FOURSTATE_DIR)/src -p1 --quiet < "$(FOURSTATE_PATCH)"; \
+	  sed 's|^|$(FOURSTATE_DIR)/src/|' $(FOURSTATE_DIR)/sources.txt > $(FOURSTATE_DIR)/files.f; \
+	else \
+	  cp $(FOURSTATE_DIR)/sources.txt $(FOURSTATE_DIR)/files.f; \
+	fi
+	echo tests/fourstate/$(LEVEL)_xcheck.sv >> $(FOURSTATE_DIR)/files.f
+	@if $(FOURSTATE_RUN) -f $(FOURSTATE_DIR)/files.f --top $(LEVEL)_xcheck +period_ns=$(PERIOD_NS) \
+	     > $(FOURSTATE_DIR)/run.log 2>&1 && grep -qx "FOURSTATE PASS $(LEVEL)" $(FOURSTATE_DIR)/run.log; then \
+	  grep -E "cycles checked|^FOURSTATE" $(FOURSTATE_DIR)/run.log; \
+	else \
+	  grep -E "^unknown|^burst|^no |^the |cycles checked" $(FOURSTATE_DIR)/run.log || tail -20 $(FOURSTATE_DIR)/run.log; \
+	  echo "FOURSTATE FAIL $(LEVEL) ($(FOURSTATE_DIR)/run.log)"; \
+	  exit 1; \
+	fi
 
 # PROTOCOL MODELS
 model:

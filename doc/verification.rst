@@ -93,3 +93,49 @@ row bus and ``bat_free`` as the design times it (the model frees a slot at
 retirement, the design when its last read is done). Four index values, three
 groups a batch and three groups in flight were tried and cut, because none
 finished within the five minutes.
+
+Four-state check
+----------------
+
+``make fourstate LEVEL=gfe_slice`` (or ``gfe_top``) runs a short check of the
+level in the four-state simulator, from a start in which every register and
+memory is unknown. The check applies reset, sends a burst of traffic, resets
+the core again in mid-traffic and sends a second burst. From the end of the
+first reset it fails on any cycle in which a control output is unknown, and
+it fails when a burst does not finish, because a control register that turns
+unknown inside the block can stall it without reaching a port. The last line
+of the log is ``FOURSTATE PASS`` or ``FOURSTATE FAIL`` with the level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - traffic
+     - outputs checked
+   * - slice
+     - a list, a strip with restarts, a continued fan with its start state,
+       an instanced list and its replay, a 32-bit list
+     - ``bat_free``, ``clu_valid``, ``ret_valid``, ``scan_out`` in every
+       cycle, and ``bat_free_slot``, flit bits 191:176 and ``ret_prims``
+       while their valid is high
+   * - top
+     - the same topologies as draws, a draw of no indices, a ring write and
+       reads, a ring reset alone
+     - every valid and ready output, ``ring_out_valid`` and
+       ``ring_out_data`` at each ``ring_clk`` edge, ``scan_out``, and the
+       request addresses, flit bits 191:176 and record bits 63:8 while their
+       valid is high
+
+A check that must fail is run with ``FOURSTATE_PATCH``, which patches a copy
+of the RTL first. ``tests/cases/gfe_slice_credits_no_reset.patch`` takes the
+reset off the slice's credit count, which leaves ``clu_valid`` unknown.
+``tests/cases/gfe_slice_stage_lookup_no_reset.patch`` takes it off the lookup
+mask of the slice's stage register, which stalls the slot stage from the
+first cycle after reset with no unknown port. Both fail at both levels.
+
+Two constructs of the reuse pipeline are written so that this check can pass.
+The lookup mask of the stage register is reset, because the slot stage reads
+it while the register is empty. The slot stage selects a lane's bank result
+in AND-OR form rather than by an index taken from an empty result queue,
+since an unknown index gives an unknown result even when every entry it
+selects between is 0.

@@ -108,11 +108,20 @@ module gfe_lane_compare
     end
   end
 
+  // The slot stage reads the lookup mask of an empty stage register, so the
+  // mask is reset to keep that read known in a four-state simulation.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage.lookup <= '0;
+    end else if (stage_load) begin
+      stage.lookup <= active & ~copy;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (stage_load) begin
       stage.valid <= group.valid;
       stage.restart <= restart;
-      stage.lookup <= active & ~copy;
       stage.forced <= forced;
       stage.copy <= copy;
       stage.instance_cross <= instance_cross;

@@ -121,8 +121,10 @@ module gfe_slot_assign
       logic second;
       collect_bank[l] = collect_staged ? stage.index[l][2:0] : track[collect_pointer].index[l][2:0];
       second = result[collect_bank[l]][0].lane != LANE_BITS'(l);
-      arrive[l] = collect_lookup[l] && !got[l] && result_take[collect_bank[l]][second]
-                  && result[collect_bank[l]][second].lane == LANE_BITS'(l);
+      // AND-OR form, so that an empty bank queue's unknown lane field cannot select
+      arrive[l] = collect_lookup[l] && !got[l] && result_take[collect_bank[l]][0]
+                  && (result[collect_bank[l]][0].lane == LANE_BITS'(l)
+                      || result_take[collect_bank[l]][1] && result[collect_bank[l]][1].lane == LANE_BITS'(l));
       arrive_kind[l] = result[collect_bank[l]][second].kind;
       arrive_value[l] = result[collect_bank[l]][second].value;
     end
