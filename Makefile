@@ -221,7 +221,7 @@ signoff:
 CI_DIR = build/ci
 CI_JOBS ?= 3
 CI_CHECKS = lock \
-  $(foreach level,$(LEVELS),$(foreach step,function synth floorplan pdn scan place check_floorplan early equiv,$(level).$(step))) \
+  $(foreach level,$(LEVELS),$(foreach step,function fourstate synth floorplan pdn scan place check_floorplan early equiv,$(level).$(step))) \
   gfe_slice.views
 
 define ci_check
@@ -247,6 +247,7 @@ ci_early = $(call ci_make,$(1)) early EARLY_OUT=build/signoff-ci/$(1).early
 
 $(eval $(call ci_check,lock,,,signoff lock))
 $(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).function,,,$(call ci_function,$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).fourstate,,,$(call ci_make,$(level)) fourstate)))
 
 $(eval $(call ci_check,gfe_slice.synth,,,$(call ci_make,gfe_slice) synth))
 $(eval $(call ci_check,gfe_slice.floorplan,gfe_slice.synth,,$(call ci_make,gfe_slice) floorplan))
