@@ -463,9 +463,14 @@ module gfe_distributor
     end
   end
 
+  // Each position's field is written through a constant part-select. A
+  // variable one reads into synthesis as a shift by a negative amount, which
+  // a simulator of the netlist can place in the wrong bits.
   always_ff @(posedge clk) begin
-    if (issue & batch.run & ~batch.replay) begin
-      load_slots[row][3*position +: 3] <= new_slot;
+    for (int p = 0; p < gfe_pkg::ROW_SLICES; p++) begin
+      if (issue && batch.run && !batch.replay && position == 2'(p)) begin
+        load_slots[row][3*p +: 3] <= new_slot;
+      end
     end
   end
 
