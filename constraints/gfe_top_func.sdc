@@ -59,13 +59,16 @@ set_output_delay {*}$ring -max 2000 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
 
 # Asynchronous resets
-# rst_n and ring_rst_n enter two-stage synchronizers in their own domain. With
-# no outside delay, their own clock bounds the wire to the first stage to one
-# period.
+# rst_n and ring_rst_n assert at any time and enter two-stage synchronizers in
+# their own domain, so they have no port budget. Each is bounded to one core
+# period from the pin to the first stage instead, with no hold check; the zero
+# input delay only names its clock.
 set_input_delay {*}$core -max 0 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$ring -max 0 [get_ports ring_rst_n]
 set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
+set_max_delay 714 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # SCAN ENABLE
 # Functional operation holds scan_en low. Its fall before a capture edge is

@@ -30,26 +30,26 @@ fill excluded) over the core that macros and their 2 um halos leave free.
    * - halos of 2 um
      - 2,975
      - all inside the core
-   * - cells of the first synthesis
-     - 8,439
-     - 61,367 cells, 10,393 flops
+   * - cells of the synthesis
+     - 8,834
+     - 63,954 cells, 11,948 flops
    * - scan flops over plain flops
-     - 758
-     - 10,393 x 0.073
+     - 872
+     - 11,948 x 0.073
    * - taps and end caps
-     - 68
-     - 2,315 cells
+     - 77
+     - 2,611 cells
    * - core at 55%
-     - 28,640
-     - 8,819 + 2,975 + 9,265 / 0.55
+     - 29,581
+     - 8,819 + 2,975 + 9,783 / 0.55
 
-The first estimate of 5,900 um2 of cells gave a core of 157 x 143 um. The first
-synthesis came out 57% larger, so the core was set again. The width is made 14
-um larger than the height so that the top comes out at 2:1 (see below), which
-gives a core of 176.58 x 162.54 um (3,270 sites by 602 rows, 28,701 um2) and,
-with a margin of 1.08 um on every side for the edge pins and the end caps, a
-slice of 178.74 x 164.70 um. After placement and timing repair the
-utilization is 58%.
+The first estimate of 5,900 um2 of cells gave a core of 157 x 143 um. The
+synthesis came out about 50% larger, so the core is set from it. The width is
+made 14 um larger than the height so that the top comes out at 2:1 (see
+below), which gives a core of 179.28 x 165.24 um (3,320 sites by 612 rows,
+29,624 um2, 54.9% before placement) and, with a margin of 1.08 um on every
+side for the edge pins and the end caps, a slice of 181.44 x 167.40 um. After
+placement and timing repair the utilization is 57.3%.
 
 Macros
 ~~~~~~
@@ -78,15 +78,15 @@ logic. West columns are therefore mirrored (MY) and east columns stay R0.
    * - east banks
      - tag banks 4-7
      - R0
-     - 115.38 to 123.74
+     - 118.08 to 126.44
    * - east side
      - batch buffer 1, vertex list 1, connectivity 1
      - R0
-     - 142.41 to 175.66
+     - 145.11 to 178.36
 
 The side columns are stacked from the outer (north) edge inward with 4 um
-between macros (two halos): batch buffers at y = 114.82, vertex lists at
-64.02, connectivity memories at 38.42. The batch buffers are nearest the
+between macros (two halos): batch buffers at y = 117.52, vertex lists at
+66.72, connectivity memories at 41.12. The batch buffers are nearest the
 ``bat_*`` pins, which carry the widest bus, and the vertex lists and
 connectivity memories follow as close to the ``clu_*`` pins as the column
 allows. The narrower connectivity memory is aligned to the column's pin side.
@@ -95,7 +95,7 @@ centred on the core, and mirror images of each other about its centre line.
 
 We keep every row piece beside a macro at least 14 um wide, because shorter
 pieces get no tap cell. This sets the bank columns 14.67 um away from the
-side columns' halos and leaves 48 um in the middle for the lanes, the
+side columns' halos and leaves 50.7 um in the middle for the lanes, the
 crossbars and the slot assigner.
 
 Pins
@@ -115,16 +115,16 @@ the vertical layer, on the two horizontal edges.
      - 4.0 to 36.0
      - ``clu_data[95:0]``, above the west vertex list and connectivity
    * - north (outer)
-     - 39.0 to 140.0
+     - 39.0 to 142.0
      - ``bat_cmd_*``, ``bat_beat_*``, between the batch buffers
    * - north (outer)
-     - 143.0 to 175.0
+     - 146.0 to 178.0
      - ``clu_valid``, ``clu_credit``, ``clu_data[191:96]``
    * - south (inner)
      - 50.0 to 86.0
      - ``rst_n``, ``slice_id``, ``scan_en``, ``scan_in``, ``scan_out``
    * - south (inner)
-     - 89.37
+     - 90.72
      - ``clk``, at the middle of the edge, where the top's trunk taps it
    * - south (inner)
      - 92.5 to 128.0
@@ -211,25 +211,25 @@ um wider than high.
      - 28.03
      - L2, draw and ring ports, index fetch, distributor, ring nodes
    * - slices
-     - 178.74 x 164.70
-     - at x = 28.03 + 186.72 k, rows at y = 24.03 (MX) and 200.73 (R0)
+     - 181.44 x 167.40
+     - at x = 28.032 + 189.408 k, rows at y = 24.03 (MX) and 203.43 (R0)
    * - vertical channels
-     - 7.98
+     - 7.97
      - branches of the clock trunk, reset copies
    * - mid channel
      - 12.00
      - clock trunk, reset, retirement and issue-order buses
    * - north and south strips
-     - 24.03 and 23.91
+     - 23.91 and 24.03
      - row index bus, cluster port flops, credit counters
    * - east region
-     - 12.02
+     - 11.78
      - scoreboard, raster port
 
-The slice pitch is 186.72 um, a multiple of the M5 pitch (0.048 um), so the
-slices' M5 pins stay on the top's tracks; the vertical channels are 7.98 um
-for that reason. The die is 778.95 x 389.34 um (14,425 sites by 1,442 rows),
-2.0007 to 1. No channel between slices is wider than 12 um.
+The slice pitch is 189.408 um, a multiple of the M5 pitch (0.048 um), so the
+slices' M5 pins stay on the top's tracks; the vertical channels are 7.968 um
+for that reason. The die is 789.48 x 394.74 um (14,580 sites by 1,454 rows),
+exactly 2 to 1. No channel between slices is wider than 12 um.
 
 Pins
 ~~~~
@@ -251,10 +251,10 @@ edges, M5 on the north and south edges.
      - y 98 to 183
      - draw commands and the ring
    * - west
-     - y 185 to 204
-     - ``rst_n``, scan, and ``clk`` at the middle (y = 194.67)
+     - y 188 to 207
+     - ``rst_n``, scan, and ``clk`` level with the mid channel (y = 197.43)
    * - west
-     - y 207 to 386
+     - y 209 to 392
      - L2 channel 0 (row 0 half)
    * - east
      - y 165 to 225
@@ -266,14 +266,52 @@ edges, M5 on the north and south edges.
      - below slice n
      - ``clu4_*`` to ``clu7_*``
 
-Each port's register is placed next to its pin.
+Port and hop registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each port's register is placed next to its pin. Before global placement the
+flow finds, for every L2, draw, raster and cluster port, the flops within two
+gates of its pin, and sets them in a band along the edge level with their
+pins. The band is as deep as their area needs (four or five columns of flops
+on the west edge, three rows under each cluster's pins). In the same way the
+row buses' hop registers are set in a band in the strip beside the
+``bat_*`` pins of their slice. These flops are held through global placement
+and then legalized with the rest.
+
+The line data of each row bus's first hop is the exception. Besides slice 0
+(or 4) it also feeds the restart scan in the west region, so the flow leaves
+any register that drives logic as well as a slice pin to the placer, which
+then shares the distance between the two paths.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The top's cells would fill a third of the room outside the slices, but most
+of them belong in the 28 um west region (index fetch, the distributor, the
+restart scans and the ring). We place at a target density of 0.8. At 0.45
+and 0.65 the placer spread index fetch up to 500 um along the strips, and its
+one-cycle control paths (``pending`` to ``picked_line``, the route queue)
+missed by up to 310 ps on wire.
+
+Scan chains
+~~~~~~~~~~~
+
+Chains 0-7 on ``clk`` run through the slices in the order of the RTL,
+0-1-2-3 along row 0 and 7-6-5-4 back along row 1, so that both ends lie at
+the scan pins on the west edge. The top's own flops are stitched in after
+global placement. Each one joins the leg of the chain (scan pin to slice 0,
+slice to slice, slice 4 to scan pin) that passes nearest to it, and each leg
+is swept in columns of 10 um from its start and cut into eight equal pieces,
+one for each chain. No hop of a chain then crosses more than one leg's area,
+and the chains differ in length by a few flops. Chain 8 on ``ring_clk``
+holds only the ring flops and is stitched on its own.
 
 Clock
 ~~~~~
 
 ``clk`` enters at the middle of the west edge, level with the mid channel. A
 trunk runs east along the mid channel, taps each slice's clock pin at the
-middle of its inner edge (x = 89.37 within the slice), and branches up the
+middle of its inner edge (x = 90.72 within the slice), and branches up the
 vertical channels to the strips. The trunk is built in the clock tree stage.
 
 Layers and power

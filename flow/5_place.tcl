@@ -1,5 +1,7 @@
 source flow/settings/$::env(GFE_LEVEL).tcl
 source flow/libraries.tcl
+source flow/pins.tcl
+source flow/scan.tcl
 set build $::env(GFE_BUILD)
 
 read_db $build/4_scan.odb
@@ -12,58 +14,99 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*}
 set block [ord::get_db_block]
 
+# PORT AND HOP REGISTERS
+# The registers of the listed ports, and those that drive the listed inputs
+# of hardened blocks, are set in a band beside their pins and held there
+# through global placement. Left to the placer they drift towards their
+# loads and spend the port budgets on wire. A block's driver that also feeds
+# logic (the first hop of a row bus, which the restart scan reads) is left to
+# the placer, so that it can share the distance between the two.
+set micron [$block getDefUnits]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set held {}
+set edge_items {west {} east {} north {} south {}}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![llength [lmap pattern $port_registers { expr {[string match $pattern $name] ? 1 : [continue]} }]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    lassign [pin_point $bterm] x y
+    set sides [list west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+        south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+    set edge [lindex [lsort -integer -stride 2 -index 1 $sides] 0]
+    set along [expr {$edge in {north south} ? $x : $y}]
+    set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+    foreach inst [pin_registers $net $direction] {
+        if {[dict exists $held $inst]} continue
+        dict set held $inst 1
+        dict lappend edge_items $edge [list $along $inst]
+    }
+}
+dict for {edge items} $edge_items {
+    if {![llength $items]} continue
+    lassign [dict get {
+        west {y xMin 1} east {y xMax -1} south {x yMin 1} north {x yMax -1}
+    } $edge] axis side sign
+    set layers [place_along_edge $items $axis [$core $side] $sign]
+    puts "port registers on the $edge edge: [llength $items] in bands of $layers"
+}
+
+set clearance [expr {round(($halo + 0.3) * $micron)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set outer {}
+    set inner {}
+    foreach term [$inst getITerms] {
+        set name [[$term getMTerm] getName]
+        if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+        if {![llength [lmap pattern $block_registers { expr {[string match $pattern $name] ? 1 : [continue]} }]]} continue
+        lassign [pin_point $term] x y
+        foreach flop [pin_registers [$term getNet] out] {
+            if {[dict exists $held $flop] || [feeds_logic $flop]} continue
+            dict set held $flop 1
+            if {$y > $centre_y} {
+                lappend outer [list $x $flop]
+            } else {
+                lappend inner [list $x $flop]
+            }
+        }
+    }
+    if {[llength $outer]} {
+        place_along_edge $outer x [expr {[$box yMax] + $clearance}] 1
+    }
+    if {[llength $inner]} {
+        place_along_edge $inner x [expr {[$box yMin] - $clearance}] -1
+    }
+    puts "registers beside [$inst getName]: [expr {[llength $outer] + [llength $inner]}]"
+}
+
 # GLOBAL PLACEMENT
 # The scan nets are held out of the placer's repairs: buffers there would hide
 # the chain heads of hardened blocks from the stitching, and scan_en gets its
 # own tree below.
 set scan_nets [get_nets {scan_en scan_in* scan_out*}]
+set block_scan_pins [get_pins -quiet {*/scan_in* */scan_out*}]
+if {[llength $block_scan_pins]} {
+    set scan_nets [concat $scan_nets [get_nets -of_objects $block_scan_pins]]
+}
 set_dont_touch $scan_nets
 global_placement -timing_driven -density $place_density
 unset_dont_touch $scan_nets
-
-# SCAN CHAINS
-# Chains are cut from the flops in order of x, so that each covers a band of
-# equal count; a chain climbs the west half of its band and returns down the
-# east half, so both of its ends lie at the inner edge with the scan pins.
-proc stitch_chain {flops scan_in scan_out} {
-    set block [ord::get_db_block]
-    set head [[$block findBTerm $scan_in] getNet]
-    set slice_pins [lmap term [$head getITerms] {
-        expr {[[[$term getInst] getMaster] isBlock] ? $term : [continue]}
-    }]
-    set net $head
-    foreach flop $flops {
-        [$flop findITerm SI] connect $net
-        set net [[$flop findITerm QN] getNet]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block [$flop getName]_scan]
-            [$flop findITerm QN] connect $net
-        }
-    }
-
-    # Where the port feeds the chains of hardened blocks, the flops go
-    # ahead of them; otherwise the last flop drives the scan output.
-    if {[llength $slice_pins]} {
-        foreach term $slice_pins {
-            $term disconnect
-            $term connect $net
-        }
-        return
-    }
-    set port [$block findBTerm $scan_out]
-    set old [$port getNet]
-    $port disconnect
-    $port connect $net
-    foreach term [$old getITerms] {
-        if {[$term isOutputSignal] && [llength [$old getITerms]] == 1} {
-            odb::dbInst_destroy [$term getInst]
-        }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-        odb::dbNet_destroy $old
-    }
+foreach inst [dict keys $held] {
+    $inst setPlacementStatus PLACED
 }
 
+# SCAN CHAINS
+# A chain without hardened blocks is cut from the flops in order of x, so
+# that each covers a band of equal count; it climbs the west half of its band
+# and returns down the east half, so both of its ends lie at the scan pins.
+# Where the chains pass through hardened blocks, each flop joins the leg
+# between two blocks (or a block and a scan pin) that passes nearest to it.
+# Every leg is swept in columns from its start and cut into one piece per
+# chain, so no hop crosses more than one leg's area.
 set by_domain {}
 foreach inst [$block getInsts] {
     set property [odb::dbStringProperty_find $inst scan_clock]
@@ -74,18 +117,67 @@ foreach inst [$block getInsts] {
 }
 dict for {domain flops} $by_domain {
     set chains [dict get $scan_chains $domain]
-    set flops [lsort -integer -index 0 $flops]
-    set count [llength $flops]
     set parts [llength $chains]
-    for {set k 0} {$k < $parts} {incr k} {
-        set band [lrange $flops [expr {$k * $count / $parts}] [expr {($k + 1) * $count / $parts - 1}]]
-        set half [expr {[llength $band] / 2}]
-        set up [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
-        set down [lsort -integer -decreasing -index 1 [lrange $band $half end]]
-        set order [lmap flop [concat $up $down] { lindex $flop 2 }]
-        set bit [lindex $chains $k]
-        stitch_chain $order "scan_in\[$bit\]" "scan_out\[$bit\]"
-        puts "chain $bit on $domain: [llength $order] flops"
+    set blocks [chain_blocks [lindex $chains 0]]
+    if {![llength $blocks]} {
+        set flops [lsort -integer -index 0 $flops]
+        set count [llength $flops]
+        for {set k 0} {$k < $parts} {incr k} {
+            set band [lrange $flops [expr {$k * $count / $parts}] [expr {($k + 1) * $count / $parts - 1}]]
+            set half [expr {[llength $band] / 2}]
+            set up [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
+            set down [lsort -integer -decreasing -index 1 [lrange $band $half end]]
+            set order [lmap flop [concat $up $down] { lindex $flop 2 }]
+            set bit [lindex $chains $k]
+            stitch_segment $order [[$block findBTerm "scan_in\[$bit\]"] getNet] [$block findBTerm "scan_out\[$bit\]"]
+            puts "chain $bit on $domain: [llength $order] flops"
+        }
+        continue
+    }
+
+    set bit [lindex $chains 0]
+    set points [list [pin_point [$block findBTerm "scan_in\[$bit\]"]]]
+    foreach inst $blocks {
+        lappend points [pin_point [$inst findITerm "scan_in\[$bit\]"]] [pin_point [$inst findITerm "scan_out\[$bit\]"]]
+    }
+    lappend points [pin_point [$block findBTerm "scan_out\[$bit\]"]]
+    set legs [lrepeat [expr {[llength $blocks] + 1}] {}]
+    foreach flop $flops {
+        set best 0
+        set nearest 1e18
+        for {set leg 0} {$leg <= [llength $blocks]} {incr leg} {
+            set distance [segment_distance [lrange $flop 0 1] [lindex $points [expr {2 * $leg}]] [lindex $points [expr {2 * $leg + 1}]]]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set best $leg
+            }
+        }
+        lset legs $best [concat [lindex $legs $best] [list $flop]]
+    }
+    set lengths [lrepeat $parts 0]
+    for {set leg 0} {$leg <= [llength $blocks]} {incr leg} {
+        set sweep [column_sweep [lindex $legs $leg] [lindex $points [expr {2 * $leg}]] [expr {10 * $micron}]]
+        set count [llength $sweep]
+        for {set k 0} {$k < $parts} {incr k} {
+            set bit [lindex $chains $k]
+            set piece [lrange $sweep [expr {$k * $count / $parts}] [expr {($k + 1) * $count / $parts - 1}]]
+            if {$leg == 0} {
+                set source [[$block findBTerm "scan_in\[$bit\]"] getNet]
+            } else {
+                set source [[[lindex $blocks [expr {$leg - 1}]] findITerm "scan_out\[$bit\]"] getNet]
+            }
+            if {$leg < [llength $blocks]} {
+                set sink [[lindex $blocks $leg] findITerm "scan_in\[$bit\]"]
+            } else {
+                set sink [$block findBTerm "scan_out\[$bit\]"]
+            }
+            stitch_segment $piece $source $sink
+            lset lengths $k [expr {[lindex $lengths $k] + [llength $piece]}]
+        }
+        puts "leg $leg on $domain: $count flops"
+    }
+    foreach bit $chains length $lengths {
+        puts "chain $bit on $domain: $length flops and [llength $blocks] blocks"
     }
 }
 

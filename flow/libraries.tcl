@@ -26,3 +26,14 @@ foreach vt {R L SL} {
     lappend fast_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_FF_nldm_220123.lib
 }
 lappend fast_libs {*}$macro_fast_libs
+
+# TYPICAL CORNER
+set typical_libs {}
+foreach vt {R L SL} {
+    lappend typical_libs $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_TT_nldm_211120.lib.gz
+    lappend typical_libs $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_TT_nldm_220122.lib.gz
+    lappend typical_libs $platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_TT_nldm_211120.lib.gz
+    lappend typical_libs $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_TT_nldm_211120.lib.gz
+    lappend typical_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_TT_nldm_220123.lib
+}
+lappend typical_libs {*}$macro_typical_libs

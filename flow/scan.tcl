@@ -29,3 +29,100 @@ proc clock_root {iterm} {
     }
     return ""
 }
+
+# Hardened blocks on chain bit, in the order that the netlist threads them.
+proc chain_blocks {bit} {
+    set block [ord::get_db_block]
+    set blocks {}
+    set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+    while {$net ne "NULL"} {
+        set next ""
+        foreach term [$net getITerms] {
+            if {[[[$term getInst] getMaster] isBlock] && [[$term getMTerm] getName] eq "scan_in\[$bit\]"} {
+                set next [$term getInst]
+            }
+        }
+        if {$next eq "" || $next in $blocks} break
+        lappend blocks $next
+        set net [[$next findITerm "scan_out\[$bit\]"] getNet]
+    }
+    return $blocks
+}
+
+# Threads flops from a source net into a sink, which is a block's scan input
+# or a scan output port.
+proc stitch_segment {flops net sink} {
+    set block [ord::get_db_block]
+    foreach flop $flops {
+        [$flop findITerm SI] connect $net
+        set net [[$flop findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block [$flop getName]_scan]
+            [$flop findITerm QN] connect $net
+        }
+    }
+    set old [$sink getNet]
+    if {$old eq $net} return
+    $sink disconnect
+    $sink connect $net
+
+    # The RTL ties unused scan outputs low; the tie cell goes with its last load.
+    if {$old eq "NULL"} return
+    if {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+        set term [lindex [$old getITerms] 0]
+        if {[$term isOutputSignal]} {
+            odb::dbInst_destroy [$term getInst]
+        }
+    }
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+        odb::dbNet_destroy $old
+    }
+}
+
+# Centre of a port or block pin, in DBU.
+proc pin_point {term} {
+    set box [$term getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Distance from a point to the straight line between two others.
+proc segment_distance {point from to} {
+    lassign $point px py
+    lassign $from ax ay
+    lassign $to bx by
+    set dx [expr {double($bx - $ax)}]
+    set dy [expr {double($by - $ay)}]
+    set length [expr {$dx * $dx + $dy * $dy}]
+    set t [expr {$length > 0 ? max(0.0, min(1.0, (($px - $ax) * $dx + ($py - $ay) * $dy) / $length)) : 0.0}]
+    expr {hypot($px - $ax - $t * $dx, $py - $ay - $t * $dy)}
+}
+
+# Orders flops {x y inst} in columns of the given width, swept along x from
+# a start point and alternating up and down.
+proc column_sweep {flops start column} {
+    if {![llength $flops]} {
+        return {}
+    }
+    lassign $start sx sy
+    set mean_x 0.0
+    set mean_y 0.0
+    foreach flop $flops {
+        set mean_x [expr {$mean_x + [lindex $flop 0]}]
+        set mean_y [expr {$mean_y + [lindex $flop 1]}]
+    }
+    set mean_x [expr {$mean_x / [llength $flops]}]
+    set mean_y [expr {$mean_y / [llength $flops]}]
+    set order [expr {$mean_x >= $sx ? "-increasing" : "-decreasing"}]
+    set columns {}
+    foreach flop $flops {
+        dict lappend columns [expr {[lindex $flop 0] / $column}] $flop
+    }
+    set up [expr {$sy <= $mean_y}]
+    set sweep {}
+    foreach key [lsort -integer $order [dict keys $columns]] {
+        set sorted [lsort -integer [expr {$up ? "-increasing" : "-decreasing"}] -index 1 [dict get $columns $key]]
+        lappend sweep {*}[lmap flop $sorted { lindex $flop 2 }]
+        set up [expr {!$up}]
+    }
+    return $sweep
+}

@@ -8,14 +8,15 @@ foreach master {fakeram7_64x256 fakeram7_128x64 fakeregfile_64x64} {
     lappend macro_slow_libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$master.lib
 }
 set macro_fast_libs $macro_slow_libs
+set macro_typical_libs $macro_slow_libs
 set sdc_view constraints/gfe_slice_boundary.sdc
 
 # FLOORPLAN
-# Core from the first synthesis with its scan flops at 55%, and 14 um wider
+# Core from the synthesized cells and their scan flops at 55%, and 14 um wider
 # than high so that the top comes out at 2:1. The margin holds the edge pins
 # and the end caps.
-set die_area {0 0 178.74 164.7}
-set core_area {1.08 1.08 177.66 163.62}
+set die_area {0 0 181.44 167.4}
+set core_area {1.08 1.08 180.36 166.32}
 set site asap7sc7p5t
 set halo 2.0
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -28,17 +29,17 @@ set tap_cell TAPCELL_ASAP7_75t_R
 # pins on its west edge, so the west columns are mirrored to face the logic.
 set macro_places {
     batch_buffer fakeram7_64x256 *u_batch_buffer* {
-        {3.08 114.82 MY} {142.41 114.82 R0}
+        {3.08 117.52 MY} {145.11 117.52 R0}
     }
     vertex_list fakeram7_64x256 *u_vertex_list* {
-        {3.08 64.02 MY} {142.41 64.02 R0}
+        {3.08 66.72 MY} {145.11 66.72 R0}
     }
     connectivity fakeram7_128x64 *u_connectivity* {
-        {19.61 38.42 MY} {142.41 38.42 R0}
+        {19.61 41.12 MY} {145.11 41.12 R0}
     }
     tag_bank fakeregfile_64x64 * {
-        {55.0 116.35 MY} {55.0 84.35 MY} {55.0 52.35 MY} {55.0 20.35 MY}
-        {115.38 116.35 R0} {115.38 84.35 R0} {115.38 52.35 R0} {115.38 20.35 R0}
+        {55.0 117.7 MY} {55.0 85.7 MY} {55.0 53.7 MY} {55.0 21.7 MY}
+        {118.08 117.7 R0} {118.08 85.7 R0} {118.08 53.7 R0} {118.08 21.7 R0}
     }
 }
 
@@ -64,6 +65,10 @@ set macro_grids {
 
 # PLACEMENT
 set place_density 0.62
+# Registers held beside their pins through global placement: those of these
+# ports, and those that drive these inputs of hardened blocks.
+set port_registers {}
+set block_registers {}
 # Scan chains by clock port: the scan_in and scan_out bits of each chain.
 set scan_chains {clk {0 1 2 3 4 5 6 7}}
 set scan_exclude {}

@@ -4,11 +4,12 @@ set sdc_func constraints/gfe_top_func.sdc
 set macro_lefs [list build/gfe_slice/gfe_slice.lef]
 set macro_slow_libs [list build/gfe_slice/gfe_slice_slow.lib]
 set macro_fast_libs [list build/gfe_slice/gfe_slice_fast.lib]
+set macro_typical_libs [list build/gfe_slice/gfe_slice_typical.lib]
 
 # FLOORPLAN
 # 2:1 outline from the slice, the strips, the channels and the end regions.
-set die_area {0 0 778.95 389.34}
-set core_area {1.08 1.08 777.87 388.26}
+set die_area {0 0 789.48 394.74}
+set core_area {1.08 1.08 788.4 393.66}
 set site asap7sc7p5t
 set halo 2.0
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -17,11 +18,11 @@ set track_script flow/tracks_free_m7.tcl
 # MACROS
 # Row 0 (slices 0-3) upright under the north strip, row 1 (slices 4-7)
 # mirrored about x above the south strip, so that both outer edges face their
-# clusters. A slice pitch of 186.72 um keeps the slice pins on the M5 tracks.
+# clusters. A slice pitch of 189.408 um keeps the slice pins on the M5 tracks.
 set macro_places {
     slices gfe_slice * {
-        {28.032 200.73 R0} {214.752 200.73 R0} {401.472 200.73 R0} {588.192 200.73 R0}
-        {28.032 24.03 MX} {214.752 24.03 MX} {401.472 24.03 MX} {588.192 24.03 MX}
+        {28.032 203.43 R0} {217.44 203.43 R0} {406.848 203.43 R0} {596.256 203.43 R0}
+        {28.032 24.03 MX} {217.44 24.03 MX} {406.848 24.03 MX} {596.256 24.03 MX}
     }
 }
 
@@ -53,7 +54,14 @@ set macro_grids {
 }
 
 # PLACEMENT
-set place_density 0.45
+# The west region is 28 um wide and holds index fetch, the distributor and the
+# restart scans. At a lower density the placer spreads them hundreds of um
+# along the strips, and their one-cycle control paths fail on wire.
+set place_density 0.8
+# Registers held beside their pins through global placement: those of these
+# ports, and those of the row buses that drive these inputs of the slices.
+set port_registers {l2_* draw_* rast_* clu*}
+set block_registers {bat_*}
 # Scan chains by clock port: the scan_in and scan_out bits of each chain.
 set scan_chains {clk {0 1 2 3 4 5 6 7} ring_clk {8}}
 # Synchronizer first stages stay plain flops, off the chains.
