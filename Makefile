@@ -31,7 +31,7 @@ RESET_LEVELS = $(shell $(call design_list,[r["port"] + " " + str(int(r["active"]
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn scan place cts route final views equiv bench fourstate model \
+.PHONY: all synth picture floorplan pdn scan place cts route final views equiv bench fourstate model \
         check-floorplan early ci signoff clean
 
 all: place
@@ -192,6 +192,17 @@ fourstate:
 	  echo "FOURSTATE FAIL $(LEVEL) ($(FOURSTATE_DIR)/run.log)"; \
 	  exit 1; \
 	fi
+
+# PICTURE
+# The layout picture in doc/images comes from this target.
+PICTURE_STAGE ?= 5_place
+PICTURE_WIDTH ?= 800
+
+picture:
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen GFE_LEVEL=$(LEVEL) GFE_BUILD=$(BUILD) GFE_STAGE=$(PICTURE_STAGE) \
+	  GFE_WIDTH=$(PICTURE_WIDTH) GFE_IMAGE=$(CURDIR)/doc/images/$(LEVEL)_placed.png \
+	  openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 
 # PROTOCOL MODELS
 model:

@@ -60,6 +60,26 @@ decided something.
      - not run
      - not run
      - 12,432
+   * - r04
+     - gfe_slice
+     - placement
+     - LANES 4
+     - 0 (est)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 8,834 synth. (57.3% util.)
+   * - r04
+     - gfe_top
+     - placement
+     - LANES 4
+     - -15 (est)
+     - -20
+     - not run
+     - not run
+     - not run
+     - 78,894 cells
 
 Records
 -------
@@ -69,3 +89,5 @@ Records
 - ``r02_first_placement.rst``: first placement of both levels.
 - ``r03_slice_rate.rst``: the slice's rate with the drained output and with
   the streamed one.
+- ``r04_placement.rst``: placement of both levels at LANES = 4 with the
+  pipelined top, and what closed the top's paths.

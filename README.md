@@ -1,0 +1,78 @@
+# dottyback-gfe: geometry front end
+
+The geometry front end of an eight-cluster GPU, in ASAP7 at 1.40 GHz. It
+fetches the indices of each draw from L2, cuts draws into batches, removes
+repeated vertices within each batch in one of eight reuse slices, streams
+vertex lists and primitive codes to the shader clusters, and releases a
+record of each batch to the raster distributor in draw order. It is built in
+two levels: the top `gfe_top` and the reuse slice `gfe_slice`, hardened once
+and placed eight times, with 14 SRAM macros a slice.
+
+![The slice after placement: batch buffers and vertex lists in the side columns, tag banks in two columns around the lanes](doc/images/gfe_slice_placed.png)
+
+The pictures are made by `make picture LEVEL=...` from the placed layout.
+
+The specification is `doc/specification.rst`, the ports, flits and registers
+are in `doc/interface.rst`, and the floorplan and its derivations in
+`doc/floorplan.rst`. `doc/design_review.rst` keeps the review findings and
+their fixes, `doc/verification.rst` the models and checks, and `runs/` the
+record of each run that decided something.
+
+## Status
+
+This revision is not signed off. The whole design is synthesized and placed
+at full size at both levels; clock trees, routing, GDS and the whole
+sign-off run are not done yet. The placement figures (run r04) come from the
+RTL of commit `9d960a0` for the slice and `c200764` for the top, laid out
+with the scripts of commit `b21d80a`; the rate is from the top testbench's
+workload run at commit `c200764`.
+
+| target (statement of work) | measured | run |
+| --- | --- | --- |
+| core clock 714 ps at SS, hold at SS and FF | placed WNS 0 ps (slice, worst path +21 ps) and -15 ps (top, 2 endpoints), ideal clocks; no hold analysis yet | r04 |
+| ring clock 200 MHz asynchronous, scan shift 100 MHz | constrained in both modes; early sign-off passes its five checks at both levels | r04 |
+| port budgets (L2 390/355, draw 320, clusters 285, raster 250, ring 2 ns) | in the constraints; judged by the early sign-off | r04 |
+| outline 2:1, slices in two rows, channels at most 12 um | 789.48 x 394.74 um (2:1), channels 7.97 and 12.0 um | r04 |
+| slice utilization 55% | 54.9% before placement, 57.3% after placement and repair | r04 |
+| layers: slices M1-M6, top M1-M7 with every third M7 track free, M8-M9 power | held by the floorplan check | r04 |
+| SLVT at most 25% of cells | about 8.5% (slice), about 3% (top) | r04 |
+| static IR drop 3% per rail (1% slice, 2% top) | not run | |
+| 64 16-bit indices a clock (32 at LANES = 4), at least 95% | 95.1% (30.4 indices a clock) | top bench `workload` |
+| at most 8 cycles from batch-buffer read to vertex-list write | 9 cycles to the result, 11 to the vertex-list write | r03 |
+| slot-update loop margin at least 60 ps at sign-off conditions | +66 ps at synthesis (estimate) | resolve synthesis |
+| 34,000 cells a slice, 30,000 of top logic | 63,954 (slice, LANES = 4), 78,894 (top) | r01, r04 |
+| mutants, benches, four-state check | slice bench 11 runs and mutants pass; top bench 12 runs pass, mutants 24 of 30 | CI |
+
+LANES is 4, the setting of the sizing parameter whose slice came nearest the
+planned 34,000 cells (record r01), so the block takes 32 16-bit indices a
+clock. Open items, each with its figure, are listed in `signoff/pending`.
+
+## Closed and open
+
+Closed in this revision: the specification, the interface note and the
+review table; both Murphi models; the RTL of both levels; the reference
+model and both testbenches; constraints by mode and level; synthesis,
+floorplan, power grid, scan and placement of both levels; CI.
+
+Open: clock trees, routing, GDS and the whole sign-off run at both levels;
+the ECO revisions; the top's mutant bar; the 8-cycle latency; the planned
+cell counts; IR drop.
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls after installing its
+packages. It runs the sign-off command's lock, design, bench and mutant
+checks at both levels, the four-state check, synthesis and the layout flow at
+full size through placement, the early sign-off on each placed layout, the
+floorplan and scan check, and the equivalence proof of the last netlist. It
+prints `N passed, N failed` and fails on any failure.
+
+Other targets: `make synth place LEVEL=gfe_slice` (or `gfe_top`), `make
+views`, `make model` (the Murphi models, outside CI), `make fourstate`,
+`make signoff` (every level from a clean checkout, outside CI).
+
+The project needs the machine's `signoff` command (version 1.6d), which is
+the sign-off of record, and the synthesis, layout, simulation and
+equivalence tools named in `tools/README.rst`, with OpenROAD, Yosys,
+Verilator and rumur. The locked limits are `signoff/*.limits.toml`; the
+pending list is `signoff/pending`.
