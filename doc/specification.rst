@@ -135,11 +135,14 @@ by processing the indices one at a time in draw order:
   value) gives code 255 and takes no slot. In a list the restart value is an
   ordinary index.
 
-The slice resolves ``LANES`` (8) indices a clock in order and must give
+The slice resolves ``LANES`` indices a clock in order (4 in this revision, 4 to
+8 allowed) and must give
 exactly these slots. A group's indices are compared with each other, and each
 lookup with the misses of its bank whose entries are not yet written. An index
 takes at most 8 cycles from the batch-buffer read to the vertex-list write
-when there is no bank conflict. Conflicts wait in queues of four lookups per
+when there is no bank conflict. The present pipeline takes 9 cycles from the
+read grant to its result and two more to the vertex-list write, which is an
+open item. Conflicts wait in queues of four lookups per
 bank. The miss count and slot base of a group update in one cycle, so that the
 next group sees them.
 
@@ -231,15 +234,17 @@ handshake are sent in the next one.
 Rates
 ~~~~~
 
-The full rate is 8 x ``LANES`` = 64 indices a clock. With 16-bit indices each
-L2 channel delivers 32 indices a clock, one row's share. With 32-bit indices
-the two channels bound the rate at 32 indices a clock. The cluster link moves
+The full rate is 8 x ``LANES`` indices a clock, 32 at ``LANES`` = 4 (64 at
+8). With 16-bit indices each L2 channel delivers up to 32 indices a clock,
+twice one row's share at 4 lanes. With 32-bit indices the two channels
+deliver 32 indices a clock, the full rate at 4 lanes. The cluster link moves
 one flit a clock. A 192-index batch of a 16-bit list of a wide regular grid
 mesh holds about 66 vertices and needs 1 header, 7 vertex and 10 primitive
-flits, 18 flits in its 24 cycles, so the link keeps up. A 16-bit strip or fan
-without reuse needs 0.8 vertex flits and 0.4 primitive flits a clock at the
-full rate, so it is link-bound near 80%. A 32-bit one needs 1.6 vertex flits
-a clock and is link-bound near half the rate. The testbench prints the measured figures.
+flits, 18 flits in the 48 cycles that 4 lanes take to resolve it, so the
+link keeps up with room to spare. A 16-bit strip or fan without reuse needs
+0.4 vertex flits and 0.2 primitive flits a clock at 4 lanes, so the link
+keeps up with it too. The rates that the testbench measures are in the
+README.
 
 Resets
 ------
