@@ -1049,6 +1049,15 @@ module gfe_top_tb;
     // longest batches, cut at the slot's end when line 0 does not start at offset 0
     set_config(32, 128, 128, 255);
     restart_cases(TOPO_STRIP, 251, 5);
+
+    // batches of eight, so that start states meet descriptors on the row bus
+    set_config(32, 255, 255, 16);
+    values.delete();
+    walk_values(values, 1200, 32'd20000, 14);
+    positions = '{300, 301, 700};
+    place_restarts(values, positions, 32'h0000_ffff);
+    send(make_draw(values, TOPO_STRIP, 1'b0, 1, 1'b1, 32'h0000_ffff));
+    send(make_draw(values, TOPO_FAN, 1'b0, 1, 1'b1, 32'h0000_ffff, 7));
     wait_idle();
   endtask
 
@@ -1224,7 +1233,49 @@ module gfe_top_tb;
     end
     wait_idle();
     print_rate("conflict_rate_pct", 1'b1);
+
+    // A lookup that hits while a miss of a set one hash bit away is pending
+    for (int b = 0; b < SLICES; b++) begin
+      bit [31:0] values[$];
+      int sets[4] = '{0, 1, 4, 5};
+      for (int c = 0; c < 8; c++) begin
+        bit [5:0] hit_set;
+        bit [5:0] miss_set;
+        bit [31:0] hit;
+        hit_set = 6'(sets[c % 4] + 16 * random_range(0, 3));
+        miss_set = hit_set | 6'd2;
+        if (c >= 4) begin
+          hit_set = miss_set;
+          miss_set = miss_set & ~6'd2;
+        end
+        hit = set_value(3'd3, hit_set, 6'(random_range(0, 63)));
+        values.push_back(hit);
+        fill_other_banks(values, 12, 3'd3);
+        values.push_back(set_value(3'd3, miss_set, 6'(random_range(0, 63))));
+        values.push_back(set_value(3'd3, hit_set ^ 6'(4 * random_range(1, 15)), 6'(random_range(0, 63))));
+        values.push_back(hit);
+        values.push_back(set_value(3'd3, miss_set, 6'(random_range(0, 63))));
+        values.push_back(set_value(3'd3, hit_set ^ 6'(4 * random_range(1, 15)), 6'(random_range(0, 63))));
+        values.push_back(set_value(3'd3, hit_set ^ 6'(4 * random_range(1, 15)), 6'(random_range(0, 63))));
+        values.push_back(hit);
+        values.push_back(set_value(3'd3, hit_set ^ 6'(4 * random_range(1, 15)), 6'(random_range(0, 63))));
+        values.push_back(set_value(3'd3, miss_set, 6'(random_range(0, 63))));
+        values.push_back(hit);
+        fill_other_banks(values, 1, 3'd3);
+      end
+      send(make_draw(values, TOPO_LIST));
+    end
+    wait_idle();
   endtask
+
+  function automatic bit [31:0] set_value(bit [2:0] bank, bit [5:0] set, bit [5:0] high);
+    return {17'd0, high, set ^ high, bank};
+  endfunction
+
+  function automatic void fill_other_banks(ref bit [31:0] values[$], input int count, input bit [2:0] bank);
+    for (int k = 0; k < count; k++)
+      values.push_back({17'd0, 12'(random_range(0, 4095)), bank + 3'(random_range(1, 7))});
+  endfunction
 
   // Lists of 192-index batches, one for each slice, over values in sets 0-31 of every bank.
   function automatic void low_set_batches(ref bit [31:0] values[$], input int batches);
@@ -1492,6 +1543,21 @@ module gfe_top_tb;
     send(make_draw(values, TOPO_LIST, 1'b1));
     wait_idle();
     print_rate("wide_rate_pct", 1'b0);
+
+    // strip and fan lengths of 64, then of 1 from a budget below the estimate
+    set_config(32, 100, 100, 50);
+    values.delete();
+    walk_values(values, 300, 32'h0055_0000, 9);
+    positions = '{64, 65, 190};
+    place_restarts(values, positions, 32'hffff_ffff);
+    send(make_draw(values, TOPO_FAN, 1'b1, 1, 1'b1, 32'hffff_ffff, 5));
+    send(make_draw(values, TOPO_STRIP, 1'b1, 1, 1'b1, 32'hffff_ffff, 0));
+    set_config(32, 200, 200, 1);
+    values.delete();
+    walk_values(values, 24, 32'h0066_0000, 5);
+    send(make_draw(values, TOPO_FAN, 1'b1, 1, 1'b1, 32'hffff_ffff, 2));
+    send(make_draw(values, TOPO_STRIP, 1'b1));
+    wait_idle();
   endtask
 
   // SEQUENCE
