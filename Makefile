@@ -104,7 +104,10 @@ EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$
 ifneq ($(filter 4_scan 5_place 6_cts 7_route 8_final,$(EQUIV_STAGE)),)
 EQUIV_REMOVE_PORTS = scan_out
 EQUIV_CONSTANTS = scan_en 0
-EQUIV_BOX_PINS = $(if $(BLACKBOXES),gfe_slice scan_in scan_out)
+# The chains run through the slices, so the slices' scan inputs differ from
+# the RTL's and are left out. Their scan outputs stay as free box outputs,
+# since the top's stitched flops read them.
+EQUIV_BOX_PINS = $(if $(BLACKBOXES),gfe_slice scan_in)
 endif
 
 equiv: $(BUILD)/1_synth.v
