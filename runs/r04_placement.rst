@@ -59,3 +59,26 @@ Both floorplan checks pass, and both early sign-off runs pass their five
 checks (lock, placement taps, sdc, constrained, exceptions).
 
 Not run: clock tree, hold, routing, extraction.
+
+Sign-off lines from a CI run on a clean clone of commit bfc0a0f (early runs
+on the placed DEFs, then the function checks):
+
+.. code-block:: text
+
+   gfe_slice early   PASS  placement    2 of 2 items passed
+   gfe_slice early   PASS  exceptions   3 of 3 items passed
+   gfe_slice early   PASS  constrained  19 of 19 items passed
+   gfe_slice early   PASS  sdc          20 of 20 items passed
+   gfe_top early     PASS  placement    2 of 2 items passed
+   gfe_top early     PASS  exceptions   3 of 3 items passed
+   gfe_top early     PASS  constrained  19 of 19 items passed
+   gfe_top early     PASS  sdc          21 of 21 items passed
+   gfe_slice         PASS  bench        14 of 14 items passed
+   gfe_slice         PASS  mutants      2 of 2 items passed
+   gfe_top           PASS  bench        16 of 16 items passed
+   gfe_top           OPEN  mutants      1 of 2 items passed
+
+The same run's equivalence proof of the placed top failed: the stitched
+chains pass through repair buffers between slices, and leaving the slices'
+scan outputs out of the proof left those buffers without a source. With only
+the slices' scan inputs left out, the placed top was proved equal to the RTL.
