@@ -41,7 +41,9 @@ workload run at commit `c200764`.
 | at most 8 cycles from batch-buffer read to vertex-list write | 9 cycles to the result, 11 to the vertex-list write | r03 |
 | slot-update loop margin at least 60 ps at sign-off conditions | +66 ps at synthesis (estimate) | resolve synthesis |
 | 34,000 cells a slice, 30,000 of top logic | 63,954 (slice, LANES = 4), 78,894 (top) | r01, r04 |
-| mutants, benches, four-state check | slice bench 11 runs and mutants pass; top bench 12 runs pass, mutants 24 of 30 | CI |
+| strips, fans, instanced draws (rates printed, no bar) | 60.6%, 63.4%, 89.8% of the full rate | top bench |
+| benches, mutants, four-state check | slice: 11 runs and mutants pass; top: 12 runs pass, mutants 24 of 30 over all modules (26 needed), control bar met; four-state check passes at both levels | CI |
+| equivalence of the placed netlists with the RTL | proved at both levels | CI |
 
 LANES is 4, the setting of the sizing parameter whose slice came nearest the
 planned 34,000 cells (record r01), so the block takes 32 16-bit indices a
