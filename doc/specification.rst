@@ -246,6 +246,23 @@ link keeps up with room to spare. A 16-bit strip or fan without reuse needs
 keeps up with it too. The rates that the testbench measures are in the
 README.
 
+Margins
+~~~~~~~
+
+- Slot-update loop. ECO A adds the instance-mask term to each lane's miss
+  bit, which the plan review put at 30 to 55 ps. The base loop already holds
+  that gate with its input tied, so the ECO only drives an existing input, and
+  the loop must keep at least 60 ps of slack at sign-off conditions (SS,
+  extracted parasitics, 5% OCV) so that the ECO does not need to rebuild it.
+  At synthesis the loop had 66 ps, and at placement about 32 ps, so it is an
+  open item until the routed figure is known.
+- IR drop. The statement of work allows 3% per rail in total. The slice's
+  supply pins are fed by the top's grid, so the two drops add. The slice's
+  share is 1%, the top's 2%, which leaves the larger share to the top's long
+  M8 and M9 mesh between the bumps.
+- Port budgets of the slice are derived from the top floorplan in the
+  floorplan note.
+
 Resets
 ------
 
