@@ -1050,8 +1050,10 @@ module gfe_top_tb;
     set_config(32, 128, 128, 255);
     restart_cases(TOPO_STRIP, 251, 5);
 
-    // batches of eight, so that start states meet descriptors on the row bus
+    // batches of eight with quick returns, so that start states meet descriptors on the row bus
     set_config(32, 255, 255, 16);
+    l2_latency_min = 1;
+    l2_latency_max = 4;
     values.delete();
     walk_values(values, 1200, 32'd20000, 14);
     positions = '{300, 301, 700};
