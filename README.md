@@ -42,7 +42,7 @@ workload run at commit `c200764`.
 | slot-update loop margin at least 60 ps at sign-off conditions | +66 ps at synthesis (estimate) | resolve synthesis |
 | 34,000 cells a slice, 30,000 of top logic | 63,954 (slice, LANES = 4), 78,894 (top) | r01, r04 |
 | strips, fans, instanced draws (rates printed, no bar) | 60.6%, 63.4%, 89.8% of the full rate | top bench |
-| benches, mutants, four-state check | slice: 11 runs and mutants pass; top: 12 runs pass, mutants 24 of 30 over all modules (26 needed), control bar met; four-state check passes at both levels | CI |
+| benches, mutants, coverage, four-state check | slice: 11 runs, mutants and coverage pass; top: 12 runs pass, mutants 26 of 30 over all modules and 18 of 20 in control logic, coverage passes; four-state check passes at both levels | CI, coverage by hand |
 | equivalence of the placed netlists with the RTL | proved at both levels | CI |
 
 LANES is 4, the setting of the sizing parameter whose slice came nearest the
@@ -57,7 +57,7 @@ model and both testbenches; constraints by mode and level; synthesis,
 floorplan, power grid, scan and placement of both levels; CI.
 
 Open: clock trees, routing, GDS and the whole sign-off run at both levels;
-the ECO revisions; the top's mutant bar; the 8-cycle latency; the planned
+the ECO revisions; the 8-cycle latency; the slot-loop margin; the planned
 cell counts; IR drop.
 
 ## Building and testing
