@@ -10,7 +10,9 @@ gatesyn --run-record $(BUILD)/1_synth.run.json tools/synth.tcl $(LEVEL)
 endef
 
 # LAYOUT
-PNR_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS)
+# The tree builder's own skew bound, in ps, counts the reserve for routing.
+PNR_CTS_OPTIONS ?= -max_skew 30
+PNR_RUN = GFE_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" laypnr -exit -no_init -no_splash -threads $(THREADS)
 
 # SIMULATION
 SIM_RUN = poppy sim --threads $(THREADS)
@@ -18,6 +20,10 @@ SIM_RUN = poppy sim --threads $(THREADS)
 # The four-state check relies on the simulator's default start, in which
 # every register and memory is unknown, so no start-state option is given.
 FOURSTATE_RUN = poppy sim --threads $(THREADS)
+
+# The scan shift check runs the placed netlist on the kit's cell models,
+# whose timing checks are left out because the netlist carries no delays.
+SCANFLUSH_RUN = poppy sim --threads $(THREADS) -nospecify --timescale 1ns/1ps
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so
