@@ -31,7 +31,7 @@ RESET_LEVELS = $(shell $(call design_list,[r["port"] + " " + str(int(r["active"]
 
 include tools/tools.mk
 
-.PHONY: all synth picture floorplan pdn scan place cts route final views equiv bench fourstate model \
+.PHONY: all synth picture check-route floorplan pdn scan place cts route final views equiv bench fourstate scanflush model \
         check-floorplan early ci signoff clean
 
 all: place
@@ -55,7 +55,7 @@ synth: $(BUILD)/1_synth.v
 # LAYOUT
 # Each stage reads the database of the one before and writes its own.
 define stage
-$(BUILD)/$(1).odb: $(2) flow/$(1).tcl
+$(BUILD)/$(1).odb: $(2) flow/$(1).tcl flow/settings/$(LEVEL).tcl flow/libraries.tcl
 	@mkdir -p $(BUILD)/logs
 	GFE_LEVEL=$(LEVEL) GFE_BUILD=$(BUILD) $$(PNR_RUN) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
@@ -196,6 +196,65 @@ fourstate:
 	  exit 1; \
 	fi
 
+# SCAN SHIFT CHECK
+# The placed netlist shifts a pattern through every chain with scan_en high
+# and the clocks at the shift period, and each scan output must return it
+# after the chain's length, inverted once for each flop and inverter on the
+# way. The chain list comes from the same database. The top runs the slices'
+# own placed netlist, so the slice is written first. SCANFLUSH_EDIT names a
+# script in tests/cases/ that edits the database after its chains are listed,
+# for a case that must fail.
+SCANFLUSH_EDIT ?=
+SCANFLUSH_ROOT = build/scanflush
+SCANFLUSH_DIR = $(SCANFLUSH_ROOT)/$(LEVEL)$(if $(SCANFLUSH_EDIT),-$(basename $(notdir $(SCANFLUSH_EDIT))))
+SCANFLUSH_CELLS = $(SCANFLUSH_ROOT)/cells
+KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+# The kit models the RVT cells only. The LVT and SLVT ones behave the same,
+# so each file is copied under their names too. The simulator must see the
+# flops' primitives before the cells that use them unnamed, so they move to
+# a file of their own at the head of the list.
+$(SCANFLUSH_CELLS)/cells.f:
+	@mkdir -p $(SCANFLUSH_CELLS)
+	sed -n '/^primitive/,/^endprimitive/p' $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v > $(SCANFLUSH_CELLS)/primitives.v
+	for model in $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v; do \
+	  for vt in R L SL; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e '/^primitive/,/^endprimitive/d' $$model \
+	      > $(SCANFLUSH_CELLS)/$${vt}_$$(basename $$model); \
+	  done; \
+	done
+	cp $(KIT_MODELS)/empty.v $(SCANFLUSH_CELLS)/empty.v
+	{ echo $(SCANFLUSH_CELLS)/primitives.v; \
+	  ls $(SCANFLUSH_CELLS)/*_asap7sc7p5t_*.v $(SCANFLUSH_CELLS)/empty.v | sed 's/^/-v /'; } > $@
+
+scanflush: $(SCANFLUSH_CELLS)/cells.f
+	$(if $(BLACKBOXES),$(MAKE) --no-print-directory LEVEL=gfe_slice SCANFLUSH_EDIT= scanflush)
+	@rm -rf $(SCANFLUSH_DIR)
+	@mkdir -p $(SCANFLUSH_DIR)
+	@GFE_LEVEL=$(LEVEL) GFE_BUILD=$(BUILD) SCANFLUSH_DIR=$(SCANFLUSH_DIR) SCANFLUSH_EDIT=$(SCANFLUSH_EDIT) \
+	  $(PNR_RUN) tests/scan/chains.tcl > $(SCANFLUSH_DIR)/chains.log 2>&1 \
+	  || { tail -20 $(SCANFLUSH_DIR)/chains.log; echo "SCANFLUSH FAIL"; exit 1; }
+	@grep -E '^chain|^edit' $(SCANFLUSH_DIR)/chains.log
+	{ echo $(SCANFLUSH_DIR)/netlist.v; \
+	  $(if $(BLACKBOXES),echo $(SCANFLUSH_ROOT)/gfe_slice/netlist.v;) \
+	  $(call design_list,[m for x in d["macros"] for m in x.get("model") or []]); \
+	  cat $(SCANFLUSH_CELLS)/cells.f; \
+	  echo tests/scan/scan_flush.sv; \
+	  echo tests/scan/$(LEVEL)_scanflush.sv; } > $(SCANFLUSH_DIR)/files.f
+	@if $(SCANFLUSH_RUN) -f $(SCANFLUSH_DIR)/files.f --top $(LEVEL)_scanflush +chains=$(SCANFLUSH_DIR)/shift.txt \
+	     > $(SCANFLUSH_DIR)/run.log 2>&1 && grep -qx "SCANFLUSH PASS $(LEVEL)" $(SCANFLUSH_DIR)/run.log; then \
+	  grep -E '^chain|cycles$$|^SCANFLUSH' $(SCANFLUSH_DIR)/run.log; \
+	else \
+	  grep -E '^chain|cycles$$' $(SCANFLUSH_DIR)/run.log || tail -20 $(SCANFLUSH_DIR)/run.log; \
+	  echo "SCANFLUSH FAIL $(LEVEL) ($(SCANFLUSH_DIR)/run.log)"; \
+	  exit 1; \
+	fi
+
+# ROUTED LEVEL
+# Fails on any router violation or negative routed slack.
+check-route: $(BUILD)/7_route.odb
+	python3 flow/check_route.py $(BUILD)
+
 # PICTURE
 # The layout picture in doc/images comes from this target.
 PICTURE_STAGE ?= 5_place
@@ -236,7 +295,8 @@ CI_DIR = build/ci
 CI_JOBS ?= 3
 CI_CHECKS = lock \
   $(foreach level,$(LEVELS),$(foreach step,function fourstate synth floorplan pdn scan place check_floorplan early equiv,$(level).$(step))) \
-  gfe_slice.views
+  gfe_slice.views gfe_slice.cts gfe_slice.route gfe_slice.check_route \
+  gfe_slice.scanflush gfe_top.scanflush
 
 define ci_check
 $(CI_DIR)/status/$(1): $(foreach need,$(2) $(3),$(CI_DIR)/status/$(need))
@@ -271,7 +331,11 @@ $(eval $(call ci_check,gfe_slice.place,gfe_slice.scan,,$(call ci_make,gfe_slice)
 $(eval $(call ci_check,gfe_slice.views,gfe_slice.place,,$(call ci_make,gfe_slice) views))
 $(eval $(call ci_check,gfe_slice.check_floorplan,gfe_slice.place,,$(call ci_make,gfe_slice) check-floorplan))
 $(eval $(call ci_check,gfe_slice.early,gfe_slice.synth,gfe_slice.place,$(call ci_early,gfe_slice)))
-$(eval $(call ci_check,gfe_slice.equiv,gfe_slice.synth,gfe_slice.place,$(call ci_make,gfe_slice) equiv))
+$(eval $(call ci_check,gfe_slice.cts,gfe_slice.place,,$(call ci_make,gfe_slice) cts))
+$(eval $(call ci_check,gfe_slice.route,gfe_slice.cts,,$(call ci_make,gfe_slice) route))
+$(eval $(call ci_check,gfe_slice.check_route,gfe_slice.route,,$(call ci_make,gfe_slice) check-route))
+$(eval $(call ci_check,gfe_slice.equiv,gfe_slice.synth,gfe_slice.route,$(call ci_make,gfe_slice) equiv))
+$(eval $(call ci_check,gfe_slice.scanflush,gfe_slice.place,,$(call ci_make,gfe_slice) scanflush))
 
 $(eval $(call ci_check,gfe_top.synth,,gfe_slice.views,$(call ci_make,gfe_top) synth))
 $(eval $(call ci_check,gfe_top.floorplan,gfe_top.synth,gfe_slice.views,$(call ci_make,gfe_top) floorplan))
@@ -281,6 +345,7 @@ $(eval $(call ci_check,gfe_top.place,gfe_top.scan,,$(call ci_make,gfe_top) place
 $(eval $(call ci_check,gfe_top.check_floorplan,gfe_top.place,,$(call ci_make,gfe_top) check-floorplan))
 $(eval $(call ci_check,gfe_top.early,gfe_top.synth,gfe_top.place,$(call ci_early,gfe_top)))
 $(eval $(call ci_check,gfe_top.equiv,gfe_top.synth,gfe_top.place,$(call ci_make,gfe_top) equiv))
+$(eval $(call ci_check,gfe_top.scanflush,gfe_top.place,gfe_slice.scanflush,$(call ci_make,gfe_top) scanflush))
 
 ci:
 	@rm -rf $(CI_DIR)/status $(CI_DIR)/logs

@@ -139,3 +139,73 @@ it while the register is empty. The slot stage selects a lane's bank result
 in AND-OR form rather than by an index taken from an empty result queue,
 since an unknown index gives an unknown result even when every entry it
 selects between is 0.
+
+Scan shift check
+----------------
+
+``make scanflush LEVEL=gfe_slice`` (or ``gfe_top``) shifts patterns through
+every scan chain of the level's placed database (``5_place``) in the
+simulator. ``tests/scan/chains.tcl`` follows each chain in the database from
+its ``scan_in`` port through SI and QN to its ``scan_out`` port, across the
+buffers and inverters that the repairs put in, and writes the chain list and
+the netlist. Every SDFH stage inverts, and so does every inverter on the way,
+so the list gives each chain's stages and inversions. Cells run on the kit's
+models and the SRAMs on ``macros/``. The top runs the slices' own placed
+netlist, not a shift model, so its chains 0 to 7 pass through 8 slices each
+and the slice is listed and checked first.
+
+The testbench holds ``scan_en`` high and ``rst_n`` inactive, runs every clock
+at the 10 ns shift period (``ring_clk`` takes the same clock) and leaves the
+functional inputs open, so they float to unknown. Each chain gets a walking
+one, a walking zero, alternating bits and then random bits, each chain with
+its own offsets and seed, for as many cycles as the longest chain plus 224.
+After its length in cycles, each ``scan_out`` must return exactly what went
+in, inverted when the chain's inversions are odd. The log gives each chain's
+length and PASS or FAIL and ends with ``SCANFLUSH PASS`` and the level, or
+``SCANFLUSH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - stages
+     - shift cycles
+     - run time
+   * - slice
+     - 0 to 7 on ``clk``
+     - 1,493 or 1,494
+     - 3,020
+     - 11 s
+   * - top
+     - 0 to 7 on ``clk``, through the 8 slices
+     - 14,963 to 14,979
+     - 29,990
+     - 1 min, slice included
+   * - top
+     - 8 on ``ring_clk``
+     - 267
+     - 29,990
+     - (same run)
+
+A check that must fail is run with ``SCANFLUSH_EDIT``, a script that edits
+the database after its chains are listed and before the netlist is written.
+``tests/cases/scan_enable_cut.tcl`` ties the SE pin of the middle scan flop
+low, as if the ``scan_en`` tree missed it. The chain still traces, so only
+the simulation sees the flop capture its D input. It fails at both levels.
+
+The check follows the chains that the database holds, so it proves that they
+shift, not that the stitching picked the order the floorplan plans. The
+floorplan check counts the chains and their flops. The capture cycle is not
+simulated.
+
+SLVT share
+----------
+
+The floorplan check (``make check-floorplan``) also counts the SLVT cells
+among all standard cells of the placed level, taps, fill and decaps left
+out, and fails above 25%. ``tests/cases/gfe_slice_slvt_third.tcl`` swaps
+every third cell that has an SLVT twin, which gives the slice 39.4%, and is
+run as ``GFE_EDIT=tests/cases/gfe_slice_slvt_third.tcl make check-floorplan``.
+The placed slice has 9.0% (6,210 of 68,761 cells) and the top 3.5% (3,352 of
+97,157, slices not counted).

@@ -13,6 +13,10 @@ source flow/libraries.tcl
 source flow/pins.tcl
 source flow/scan.tcl
 read_db $database
+# A case from tests/cases/ may edit the database before it is checked.
+if {[info exists ::env(GFE_EDIT)]} {
+    source $::env(GFE_EDIT)
+}
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set micron [$block getDefUnits]
@@ -30,6 +34,7 @@ set targets [dict get {
             south {clk rst_n slice_id* ret_* scan_* bat_free*}
         }
         chains {clk {0 1 2 3 4 5 6 7}}
+        slvt_limit 25.0
     }
     gfe_top {
         top_signal_layer M7
@@ -45,6 +50,7 @@ set targets [dict get {
             south {clu4_* clu5_* clu6_* clu7_*}
         }
         chains {clk {0 1 2 3 4 5 6 7} ring_clk {8}}
+        slvt_limit 25.0
     }
 } $level]
 
@@ -356,6 +362,24 @@ if {$unchained || $repeated || $plain} {
 }
 verdict scan_chains [expr {![llength $wrong]}] \
     "[dict size $scan_flops] scan flops in [llength $lengths] chains by clock [dict get $targets chains], lengths $lengths [join [lrange $wrong 0 9] {; }]"
+
+# SLVT SHARE
+# Over every standard cell of the level; taps, fill and decaps hold no logic
+# and are not counted.
+set logic_cells 0
+set slvt_cells 0
+foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+    incr logic_cells
+    if {[string match *_ASAP7_75t_SL $master]} {
+        incr slvt_cells
+    }
+}
+set slvt_pct [expr {$logic_cells ? 100.0 * $slvt_cells / $logic_cells : 100.0}]
+set slvt_limit [dict get $targets slvt_limit]
+verdict slvt_share [expr {$logic_cells > 0 && $slvt_pct <= $slvt_limit}] \
+    [format "%.1f%% (%d SLVT of %d cells; limit %.0f%%)" $slvt_pct $slvt_cells $logic_cells $slvt_limit]
 
 # ROUTING LAYERS
 set wrong {}

@@ -80,6 +80,16 @@ decided something.
      - not run
      - not run
      - 78,894 cells
+   * - r05
+     - gfe_slice
+     - detailed route
+     - LANES 4
+     - +11.7 (est)
+     - 0
+     - +5.5 (FF)
+     - none short of tracks
+     - 0
+     - 19,518 (66% util.)
 
 Records
 -------
@@ -91,3 +101,5 @@ Records
   the streamed one.
 - ``r04_placement.rst``: placement of both levels at LANES = 4 with the
   pipelined top, and what closed the top's paths.
+- ``r05_slice_cts_route.rst``: the slice's clock tree and routing, and the
+  memory rows moved onto the M4 track grid.

@@ -27,19 +27,21 @@ set tap_cell TAPCELL_ASAP7_75t_R
 # inward: batch buffer, vertex list, connectivity. Banks 0-3 stand in the west
 # bank column and 4-7 in the east one, north to south. Every macro has its
 # pins on its west edge, so the west columns are mirrored to face the logic.
+# Every y is a multiple of 48 nm: the memories' M4 pins stand at a 48 nm pitch
+# from their origin, and off the M4 tracks the router reaches none of them.
 set macro_places {
     batch_buffer fakeram7_64x256 *u_batch_buffer* {
-        {3.08 117.52 MY} {145.11 117.52 R0}
+        {3.08 117.504 MY} {145.11 117.504 R0}
     }
     vertex_list fakeram7_64x256 *u_vertex_list* {
         {3.08 66.72 MY} {145.11 66.72 R0}
     }
     connectivity fakeram7_128x64 *u_connectivity* {
-        {19.61 41.12 MY} {145.11 41.12 R0}
+        {19.61 41.088 MY} {145.11 41.088 R0}
     }
     tag_bank fakeregfile_64x64 * {
-        {55.0 117.7 MY} {55.0 85.7 MY} {55.0 53.7 MY} {55.0 21.7 MY}
-        {118.08 117.7 R0} {118.08 85.7 R0} {118.08 53.7 R0} {118.08 21.7 R0}
+        {55.0 117.696 MY} {55.0 85.728 MY} {55.0 53.712 MY} {55.0 21.696 MY}
+        {118.08 117.696 R0} {118.08 85.728 R0} {118.08 53.712 R0} {118.08 21.696 R0}
     }
 }
 
@@ -76,3 +78,27 @@ set scan_exclude {}
 # ROUTING
 set signal_layers M2-M6
 set clock_layers M4-M6
+
+# CLOCK TREE
+# Clock wires are estimated on M5, where the tree runs, and not at the
+# platform's default, which is nearly three times as resistive.
+set clock_wire_layer M5
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size 24
+set cts_cluster_diameter 25
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set cts_setup_margin 5
+set cts_hold_margin 5
+# The clock's own 8 ps and 15 ps more at the memories' clock pins, for hold
+# repair only.
+set macro_hold_uncertainty 23
+
+# GLOBAL ROUTE
+set grt_layer_adjustment 0.25
+set grt_setup_margin 0
+set grt_hold_margin 5
+
+# DETAILED ROUTE
+set droute_setup_limit 20
+set droute_passes 30

@@ -1,0 +1,104 @@
+source flow/settings/$::env(GFE_LEVEL).tcl
+source flow/libraries.tcl
+set build $::env(GFE_BUILD)
+
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+read_db $build/6_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*}
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment $signal_layers $grt_layer_adjustment
+global_route -congestion_report_file $build/7_groute_congestion.rpt -verbose
+
+# TIMING ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -format end -group_path_count 10
+report_checks -path_delay min -scenes fast -format end -group_path_count 10
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+
+# REPAIR ON GLOBAL ROUTES
+# The memories keep their extra hold margin, as after the tree.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $grt_setup_margin
+set macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getSigType] eq "CLOCK"} {
+            lappend macro_clock_pins [get_pins [$inst getName]/[[$term getMTerm] getName]]
+        }
+    }
+}
+set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
+repair_timing -hold -hold_margin $grt_hold_margin
+unset_clock_uncertainty -hold $macro_clock_pins
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $build/7_groute_congestion.rpt
+
+estimate_parasitics -global_routing
+report_clock_skew -scenes slow
+report_clock_skew -hold -scenes fast
+report_checks -path_delay max -scenes slow -format end -group_path_count 10
+report_checks -path_delay max -scenes slow -fields {slew cap fanout}
+report_checks -path_delay min -scenes fast -format end -group_path_count 10
+report_checks -path_delay min -scenes fast -fields {slew cap fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_design_area
+write_db $build/7_groute.odb
+
+# Detailed routing starts only on near-met timing. Edges short of tracks
+# already stop global_route above.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$setup_slack < -$droute_setup_limit} {
+    error "setup slack on global routes is [format %.1f $setup_slack] ps, beyond the [format %.0f $droute_setup_limit] ps that detailed routing starts from"
+}
+
+# DETAILED ROUTE
+# Bounded in passes, so that a route that does not close still ends with its
+# violations reported.
+detailed_route -droute_end_iter $droute_passes -output_drc $build/7_route_drc.rpt -verbose 1
+check_antennas -report_file $build/7_route_antennas.rpt
+
+# ROUTED TIMING
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/7_route.spef
+read_spef $build/7_route.spef
+report_clock_skew -scenes slow
+report_clock_skew -hold -scenes fast
+foreach corner {slow fast} {
+    puts "mean register clock arrival at $corner: [format %.1f [mean_clock_arrival clk $corner]] ps"
+}
+report_checks -path_delay max -scenes slow -format end -group_path_count 10
+report_checks -path_delay max -scenes slow -fields {slew cap fanout}
+report_checks -path_delay min -scenes fast -format end -group_path_count 10
+report_checks -path_delay min -scenes fast -fields {slew cap fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+
+write_db $build/7_route.odb
+write_def $build/7_route.def
+write_sdc $build/7_route.sdc
