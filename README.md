@@ -21,15 +21,17 @@ record of each run that decided something.
 ## Status
 
 This revision is not signed off. The whole design is synthesized and placed
-at full size at both levels; clock trees, routing, GDS and the whole
+at full size at both levels, and the slice is also routed (clock tree, global
+and detailed routing). The top's clock tree and routing, GDS and the whole
 sign-off run are not done yet. The placement figures (run r04) come from the
 RTL of commit `9d960a0` for the slice and `c200764` for the top, laid out
-with the scripts of commit `b21d80a`; the rate is from the top testbench's
+with the scripts of commit `b21d80a`; the slice's routed figures (run r05)
+from the same RTL and the scripts of commit `01caeec`; the rate is from the top testbench's
 workload run at commit `c200764`.
 
 | target (statement of work) | measured | run |
 | --- | --- | --- |
-| core clock 714 ps at SS, hold at SS and FF | placed WNS 0 ps (slice, worst path +21 ps) and -15 ps (top, 2 endpoints), ideal clocks; no hold analysis yet | r04 |
+| core clock 714 ps at SS, hold at SS and FF | slice routed: +11.7 ps setup at SS, +5.5 ps hold at FF, in the flow's own extraction; top placed: -15 ps (2 endpoints), ideal clocks, no hold analysis yet | r05, r04 |
 | ring clock 200 MHz asynchronous, scan shift 100 MHz | constrained in both modes; early sign-off passes its five checks at both levels | r04 |
 | port budgets (L2 390/355, draw 320, clusters 285, raster 250, ring 2 ns) | in the constraints; judged by the early sign-off | r04 |
 | outline 2:1, slices in two rows, channels at most 12 um | 789.48 x 394.74 um (2:1), channels 7.97 and 12.0 um | r04 |
@@ -43,7 +45,8 @@ workload run at commit `c200764`.
 | 34,000 cells a slice, 30,000 of top logic | 63,954 (slice, LANES = 4), 78,894 (top) | r01, r04 |
 | strips, fans, instanced draws (rates printed, no bar) | 60.6%, 63.4%, 89.8% of the full rate | top bench |
 | benches, mutants, coverage, four-state check | slice: 11 runs, mutants and coverage pass; top: 12 runs pass, mutants 26 of 30 over all modules and 18 of 20 in control logic, coverage passes; four-state check passes at both levels | CI, coverage by hand |
-| equivalence of the placed netlists with the RTL | proved at both levels | CI |
+| equivalence of the last netlists with the RTL | proved for the routed slice and the placed top | CI |
+| scan chains | 8 chains in the slice, 8 on clk plus 1 on ring_clk at the top; the shift simulation passes every chain at both levels | CI |
 
 LANES is 4, the setting of the sizing parameter whose slice came nearest the
 planned 34,000 cells (record r01), so the block takes 32 16-bit indices a
@@ -54,9 +57,11 @@ clock. Open items, each with its figure, are listed in `signoff/pending`.
 Closed in this revision: the specification, the interface note and the
 review table; both Murphi models; the RTL of both levels; the reference
 model and both testbenches; constraints by mode and level; synthesis,
-floorplan, power grid, scan and placement of both levels; CI.
+floorplan, power grid, scan and placement of both levels; the slice's clock
+tree and routing; CI.
 
-Open: clock trees, routing, GDS and the whole sign-off run at both levels;
+Open: the top's clock tree and routing, GDS and the whole sign-off run at
+both levels;
 the ECO revisions; the 8-cycle latency; the slot-loop margin; the planned
 cell counts; IR drop.
 
@@ -65,8 +70,10 @@ cell counts; IR drop.
 The test command is `make ci`, which `.ci/run` calls after installing its
 packages. It runs the sign-off command's lock, design, bench and mutant
 checks at both levels, the four-state check, synthesis and the layout flow at
-full size through placement, the early sign-off on each placed layout, the
-floorplan and scan check, and the equivalence proof of the last netlist. It
+full size (the slice through detailed routing and a check of its routed
+violations and slack, the top through placement), the early sign-off on each
+placed layout, the floorplan and scan check, the scan shift simulation of
+every chain, and the equivalence proof of the last netlist. It
 prints `N passed, N failed` and fails on any failure.
 
 Other targets: `make synth place LEVEL=gfe_slice` (or `gfe_top`), `make
