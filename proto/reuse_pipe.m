@@ -253,7 +253,7 @@ begin
   return false;
 end;
 
--- FIFO HELPERS
+-- FIFO PROCEDURES
 
 procedure pop_pending(b : bank_t);
 begin
