@@ -1,4 +1,4 @@
-// Types and helpers private to the top level of the geometry front end.
+// Types and functions private to the top level of the geometry front end.
 package gfe_top_pkg;
 
   localparam int ENTRIES = 8;                   // line loads held per row
