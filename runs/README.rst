@@ -90,6 +90,16 @@ decided something.
      - none short of tracks
      - 0
      - 19,518 (66% util.)
+   * - r06
+     - gfe_top
+     - placement (CI)
+     - LANES 4
+     - -102 (est)
+     - -665
+     - not run
+     - not run
+     - not run
+     - 78,143 cells
 
 Records
 -------
@@ -103,3 +113,5 @@ Records
   pipelined top, and what closed the top's paths.
 - ``r05_slice_cts_route.rst``: the slice's clock tree and routing, and the
   memory rows moved onto the M4 track grid.
+- ``r06_ci_trial.rst``: the CI run on a clean clone, and the top's placed
+  timing at that commit.

@@ -31,7 +31,7 @@ workload run at commit `c200764`.
 
 | target (statement of work) | measured | run |
 | --- | --- | --- |
-| core clock 714 ps at SS, hold at SS and FF | slice routed: +11.7 ps setup at SS, +5.5 ps hold at FF, in the flow's own extraction; top placed: -15 ps (2 endpoints), ideal clocks, no hold analysis yet | r05, r04 |
+| core clock 714 ps at SS, hold at SS and FF | slice routed: +11.7 ps setup at SS, +5.5 ps hold at FF, in the flow's own extraction; top placed: -102 ps (TNS -665 ps) at commit `ba77153`, ideal clocks, against the -36 ps aimed at; -15 ps at run r04 before the slice's view changed; no hold analysis yet | r05, r06, r04 |
 | ring clock 200 MHz asynchronous, scan shift 100 MHz | constrained in both modes; early sign-off passes its five checks at both levels | r04 |
 | port budgets (L2 390/355, draw 320, clusters 285, raster 250, ring 2 ns) | in the constraints; judged by the early sign-off | r04 |
 | outline 2:1, slices in two rows, channels at most 12 um | 789.48 x 394.74 um (2:1), channels 7.97 and 12.0 um | r04 |
@@ -42,7 +42,7 @@ workload run at commit `c200764`.
 | 64 16-bit indices a clock (32 at LANES = 4), at least 95% | 95.1% (30.4 indices a clock) | top bench `workload` |
 | at most 8 cycles from batch-buffer read to vertex-list write | 9 cycles to the result, 11 to the vertex-list write | r03 |
 | slot-update loop margin at least 60 ps at sign-off conditions | +66 ps at synthesis (estimate) | resolve synthesis |
-| 34,000 cells a slice, 30,000 of top logic | 63,954 (slice, LANES = 4), 78,894 (top) | r01, r04 |
+| 34,000 cells a slice, 30,000 of top logic | 63,954 (slice, LANES = 4), 78,143 (top) | r01, r06 |
 | strips, fans, instanced draws (rates printed, no bar) | 60.6%, 63.4%, 89.8% of the full rate | top bench |
 | benches, mutants, coverage, four-state check | slice: 11 runs, mutants and coverage pass; top: 12 runs pass, mutants 26 of 30 over all modules and 18 of 20 in control logic, coverage passes; four-state check passes at both levels | CI, coverage by hand |
 | equivalence of the last netlists with the RTL | proved for the routed slice and the placed top | CI |
@@ -60,8 +60,8 @@ model and both testbenches; constraints by mode and level; synthesis,
 floorplan, power grid, scan and placement of both levels; the slice's clock
 tree and routing; CI.
 
-Open: the top's clock tree and routing, GDS and the whole sign-off run at
-both levels;
+Open: the top's placed timing at the current commit (run r06); the top's
+clock tree and routing, GDS and the whole sign-off run at both levels;
 the ECO revisions; the 8-cycle latency; the slot-loop margin; the planned
 cell counts; IR drop.
 
