@@ -27,7 +27,9 @@ sign-off run are not done yet. The placement figures (run r04) come from the
 RTL of commit `9d960a0` for the slice and `c200764` for the top, laid out
 with the scripts of commit `b21d80a`; the slice's routed figures (run r05)
 from the same RTL and the scripts of commit `01caeec`; the rate is from the top testbench's
-workload run at commit `c200764`.
+workload run at commit `c200764`, and again at `ba77153`. A CI run on a clean clone of commit `ba77153`
+passed all 27 of its checks (run r06). Timing figures rest on the memories'
+typical-only views and are estimates.
 
 | target (statement of work) | measured | run |
 | --- | --- | --- |
@@ -41,7 +43,7 @@ workload run at commit `c200764`.
 | static IR drop 3% per rail (1% slice, 2% top) | not run | |
 | 64 16-bit indices a clock (32 at LANES = 4), at least 95% | 95.1% (30.4 indices a clock) | top bench `workload` |
 | at most 8 cycles from batch-buffer read to vertex-list write | 9 cycles to the result, 11 to the vertex-list write | r03 |
-| slot-update loop margin at least 60 ps at sign-off conditions | +66 ps at synthesis (estimate) | resolve synthesis |
+| slot-update loop margin at least 60 ps at sign-off conditions | +66 ps at synthesis, about +32 ps at placement (estimates) | resolve synthesis, r04 |
 | 34,000 cells a slice, 30,000 of top logic | 63,954 (slice, LANES = 4), 78,143 (top) | r01, r06 |
 | strips, fans, instanced draws (rates printed, no bar) | 60.6%, 63.4%, 89.8% of the full rate | top bench |
 | benches, mutants, coverage, four-state check | slice: 11 runs, mutants and coverage pass; top: 12 runs pass, mutants 26 of 30 over all modules and 18 of 20 in control logic, coverage passes; four-state check passes at both levels | CI, coverage by hand |
