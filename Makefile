@@ -293,7 +293,7 @@ signoff:
 # layout, and the function checks beside synthesis.
 CI_DIR = build/ci
 CI_JOBS ?= 3
-CI_CHECKS = lock \
+CI_CHECKS = \
   $(foreach level,$(LEVELS),$(foreach step,function fourstate synth floorplan pdn scan place check_floorplan early equiv,$(level).$(step))) \
   gfe_slice.views gfe_slice.cts gfe_slice.route gfe_slice.check_route \
   gfe_slice.scanflush gfe_top.scanflush
@@ -319,7 +319,6 @@ ci_make = $(MAKE) --no-print-directory LEVEL=$(1)
 ci_function = signoff run signoff/$(1).toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff-ci/$(1)
 ci_early = $(call ci_make,$(1)) early EARLY_OUT=build/signoff-ci/$(1).early
 
-$(eval $(call ci_check,lock,,,signoff lock))
 $(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).function,,,$(call ci_function,$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).fourstate,,,$(call ci_make,$(level)) fourstate)))
 
