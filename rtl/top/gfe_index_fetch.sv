@@ -304,10 +304,34 @@ module gfe_index_fetch
     end
   end
 
+  // The entry's contents are written one cycle after the allocation, from a
+  // registered copy of the load and one write enable a entry, so that the
+  // decode of the next free entry drives eight registers rather than the
+  // whole table. The entry is not read in between: its pending flag, set at
+  // the allocation, makes it a choice for a pick only once the open set has
+  // taken it in, one cycle later, and its busy flag, also set at the
+  // allocation, keeps it from retiring.
+  logic [ENTRIES-1:0] write_entry;
+  load_t write_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_entry <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        write_entry[e] <= allocate && newest == ENTRY_BITS'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_load <= allocate_load;
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (allocate && newest == ENTRY_BITS'(e)) begin
-        loads[e] <= allocate_load;
+      if (write_entry[e]) begin
+        loads[e] <= write_load;
         next_line[e] <= 3'd0;
       end else begin
         if (pick && chosen == ENTRY_BITS'(e)) begin
