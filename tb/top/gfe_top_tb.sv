@@ -1061,6 +1061,24 @@ module gfe_top_tb;
     send(make_draw(values, TOPO_STRIP, 1'b0, 1, 1'b1, 32'h0000_ffff));
     send(make_draw(values, TOPO_FAN, 1'b0, 1, 1'b1, 32'h0000_ffff, 7));
     wait_idle();
+
+    // The raster link is held until the order queue fills in the middle of a strip, so
+    // the start states run ahead of the distributor and wait for its next batch.
+    rast_ready_pct = 0;
+    for (int k = 0; k < 40; k++) begin
+      values.delete();
+      random_values(values, 3, 32'(k * 8), 8);
+      send(make_draw(values, TOPO_LIST));
+    end
+    values.delete();
+    walk_values(values, 300, 32'd30000, 9);
+    positions = '{120, 200};
+    place_restarts(values, positions, 32'h0000_ffff);
+    send(make_draw(values, TOPO_STRIP, 1'b0, 1, 1'b1, 32'h0000_ffff));
+    repeat (400)
+      @(negedge clk);
+    rast_ready_pct = 100;
+    wait_idle();
   endtask
 
   task automatic test_fans();
