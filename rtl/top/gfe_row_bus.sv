@@ -73,16 +73,22 @@ module gfe_row_bus (
     end
   end
 
+  // The restart scan reads the line a cycle after the entry from a copy of
+  // its own, so that the first hop stays beside slice 0 rather than between
+  // it and the west region.
+  logic [gfe_pkg::LINE_BITS-1:0] scan_copy;
+
   always_ff @(posedge clk) begin
     entry <= incoming;
     hop[0] <= entry;
+    scan_copy <= entry.beat_data;
     for (int p = 1; p < R; p++) begin
       hop[p] <= hop[p-1];
     end
   end
 
   assign near_data = entry.beat_data;
-  assign far_data = hop[0].beat_data;
+  assign far_data = scan_copy;
 
   // TAPS
   for (genvar p = 0; p < R; p++) begin : tap
