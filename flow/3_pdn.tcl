@@ -22,9 +22,12 @@ foreach connect $grid_connects {
 }
 
 # MACRO GRIDS
-foreach {name orientations connects} $macro_grids {
+foreach {name orientations straps connects} $macro_grids {
     define_pdn_grid -name $name -voltage_domains CORE -macro -orient $orientations \
         -halo [list $halo $halo $halo $halo] -default
+    foreach strap $straps {
+        add_pdn_stripe -grid $name {*}$strap
+    }
     foreach connect $connects {
         add_pdn_connect -grid $name {*}$connect
     }

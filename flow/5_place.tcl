@@ -15,9 +15,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*}
 set block [ord::get_db_block]
 
 # PORT AND HOP REGISTERS
-# The registers of the listed ports, and those that drive the listed inputs
-# of hardened blocks, are set in a band beside their pins and held there
-# through global placement. Left to the placer they drift towards their
+# The registers of the listed ports, those that drive the listed inputs of
+# hardened blocks and those that take the listed outputs of hardened blocks
+# are set in a band beside their pins and held there through global
+# placement. Left to the placer they drift towards their
 # loads and spend the port budgets on wire. A block's driver that also feeds
 # logic (the first hop of a row bus, which the restart scan reads) is left to
 # the placer, so that it can share the distance between the two.
@@ -61,10 +62,19 @@ foreach inst [$block getInsts] {
     set inner {}
     foreach term [$inst getITerms] {
         set name [[$term getMTerm] getName]
-        if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
-        if {![llength [lmap pattern $block_registers { expr {[string match $pattern $name] ? 1 : [continue]} }]]} continue
+        if {[$term getNet] eq "NULL"} continue
+        if {[$term isInputSignal]} {
+            set patterns $block_registers
+            set direction out
+        } elseif {[$term isOutputSignal]} {
+            set patterns $block_output_registers
+            set direction in
+        } else {
+            continue
+        }
+        if {![llength [lmap pattern $patterns { expr {[string match $pattern $name] ? 1 : [continue]} }]]} continue
         lassign [pin_point $term] x y
-        foreach flop [pin_registers [$term getNet] out] {
+        foreach flop [pin_registers [$term getNet] $direction] {
             if {[dict exists $held $flop] || [feeds_logic $flop]} continue
             dict set held $flop 1
             if {$y > $centre_y} {
@@ -93,10 +103,24 @@ if {[llength $block_scan_pins]} {
     set scan_nets [concat $scan_nets [get_nets -of_objects $block_scan_pins]]
 }
 set_dont_touch $scan_nets
+
+# PORT BUFFERS
+# Every switching port meets a buffer before any logic, inputs and outputs
+# alike, put in before global placement so that the placer places them with
+# the rest. The clocks keep their trees, and the scan ports get theirs once
+# the chains are stitched.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 global_placement -timing_driven -density $place_density
 unset_dont_touch $scan_nets
 foreach inst [dict keys $held] {
     $inst setPlacementStatus PLACED
+}
+
+# SPARE CELLS
+if {[info exists spare_anchor]} {
+    source flow/spares.tcl
+    place_spares clk
 }
 
 # SCAN CHAINS
@@ -183,24 +207,42 @@ dict for {domain flops} $by_domain {
 
 # SCAN ENABLE TREE
 # scan_en reaches every scan flop and clock gate, so it gets a tree of its
-# own: one leaf buffer for each 20 um square of loads, then the repair below
-# buffers the trunk.
+# own: leaf buffers for each 20 um square of loads, at most 24 loads each, in
+# order of x, then the repair below buffers the trunk. The timer holds
+# scan_en constant in the functional mode, so the repair would not size
+# these leaves by their slew.
 set scan_en [[$block findBTerm scan_en] getNet]
 set bin [expr {20 * [$block getDefUnits]}]
+set leaf_loads 24
 set bins {}
 foreach term [$scan_en getITerms] {
     if {![$term isInputSignal]} continue
     lassign [[$term getInst] getLocation] x y
     set key [expr {$x / $bin}],[expr {$y / $bin}]
-    dict lappend bins $key "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    dict lappend bins $key [list $x "[[$term getInst] getName]/[[$term getMTerm] getName]"]
 }
 set leaves 0
-dict for {key pins} $bins {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $pins] \
-        -buffer_name scan_en_leaf -net_name scan_en_leaf
-    incr leaves
+dict for {key loads} $bins {
+    set pins [lmap load [lsort -integer -index 0 $loads] { lindex $load 1 }]
+    for {set first 0} {$first < [llength $pins]} {incr first $leaf_loads} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R \
+            -load_pins [get_pins [lrange $pins $first [expr {$first + $leaf_loads - 1}]]] \
+            -buffer_name scan_en_leaf -net_name scan_en_leaf
+        incr leaves
+    }
 }
 puts "scan_en leaf buffers: $leaves"
+
+# SCAN PORT BUFFERS
+set scan_port_buffers 0
+foreach port [get_ports {scan_in* scan_out*}] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+        -buffer_name scan_port -net_name scan_port
+    incr scan_port_buffers
+}
+puts "scan port buffers: $scan_port_buffers"
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement

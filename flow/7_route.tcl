@@ -35,8 +35,9 @@ report_tns -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $grt_setup_margin
+# A level without memories (the top) has no such margin.
 set macro_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [expr {[info exists macro_hold_uncertainty] ? [[ord::get_db_block] getInsts] : {}}] {
     if {![[$inst getMaster] isBlock]} continue
     foreach term [$inst getITerms] {
         if {[[$term getMTerm] getSigType] eq "CLOCK"} {
@@ -44,9 +45,13 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
 }
-set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
+if {[llength $macro_clock_pins]} {
+    set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
+}
 repair_timing -hold -hold_margin $grt_hold_margin
-unset_clock_uncertainty -hold $macro_clock_pins
+if {[llength $macro_clock_pins]} {
+    unset_clock_uncertainty -hold $macro_clock_pins
+}
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build/7_groute_congestion.rpt
@@ -72,6 +77,13 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 if {$setup_slack < -$droute_setup_limit} {
     error "setup slack on global routes is [format %.1f $setup_slack] ps, beyond the [format %.0f $droute_setup_limit] ps that detailed routing starts from"
 }
+
+# FILL
+# Every free site of every row is filled now rather than after routing, so
+# that the router sees the decap cells' M1 shapes and routes around them.
+filler_placement $fill_cells
+global_connect
+check_placement
 
 # DETAILED ROUTE
 # Bounded in passes, so that a route that does not close still ends with its

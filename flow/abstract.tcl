@@ -2,16 +2,28 @@ source flow/settings/$::env(GFE_LEVEL).tcl
 source flow/libraries.tcl
 set build $::env(GFE_BUILD)
 set corner $::env(GFE_CORNER)
+set stage $::env(GFE_VIEW_STAGE)
 
 # One corner a session, so that each view keeps its own clock-to-output. The
 # view's constraints leave out the port drivers, which the top supplies.
-read_db $build/5_place.odb
+# From the final database the clock tree is built and the wires extracted, so
+# the view carries the slice's own insertion delay; from a placed one the
+# clock is ideal.
+read_db $build/$stage.odb
 foreach lib [set ${corner}_libs] {
     read_liberty $lib
 }
+if {$stage eq "8_final"} {
+    set ::clock_tree_built 1
+}
 read_sdc $sdc_view
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "8_final"} {
+    set_propagated_clock [all_clocks]
+    read_spef $build/7_route.spef
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
 if {$corner eq "slow"} {

@@ -9,6 +9,13 @@ drc_report = Path(sys.argv[3]) if len(sys.argv) > 3 else build / "7_route_drc.rp
 
 failures = []
 
+# A negative slack passes only while signoff/pending lists the level's slack
+# as open.
+level = build.resolve().name
+pending = Path("signoff/pending")
+listed = pending.is_file() and any(
+    line.split()[:1] == [f"{level}:slack"] for line in pending.read_text().splitlines())
+
 # ROUTER VIOLATIONS
 if not drc_report.is_file():
     failures.append(f"no router report {drc_report}")
@@ -27,8 +34,10 @@ for kind, name in (("max", "setup"), ("min", "hold")):
         continue
     slack = float(found[-1])
     print(f"routed {name} slack: {slack:.2f} ps")
-    if slack < 0:
-        failures.append(f"negative routed {name} slack {slack:.2f} ps")
+    if slack < 0 and listed:
+        print(f"negative routed {name} slack {slack:.2f} ps, listed in {pending} as {level}:slack")
+    elif slack < 0:
+        failures.append(f"negative routed {name} slack {slack:.2f} ps, not listed in {pending}")
 
 for failure in failures:
     print(f"FAIL {failure}")

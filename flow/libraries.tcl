@@ -12,8 +12,44 @@ foreach vt {R L SL} {
     lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
 }
 
+# FILL
+# Largest first, so that the filler takes the fewest cells, in each
+# threshold flavour, since a gap takes the implant of its neighbours. The
+# decap cells carry M1 shapes and go in before detailed routing.
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach size {10 6 4 2 1} {
+        lappend fill_cells DECAPx${size}_ASAP7_75t_$vt
+    }
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# PORT BUFFERS
+set port_buffer BUFx3_ASAP7_75t_L
+
+# SPARE CELLS
+# The mix placed beside the unit that each level names as its spare anchor:
+# 104 gates and 8 flops, against the 60 gates and 4 flops, and the 80 gates
+# and one flop, that the two planned changes take.
+set spare_cells {
+    NAND2x1_ASAP7_75t_R 12 NOR2x1_ASAP7_75t_R 12 INVx1_ASAP7_75t_R 12 AND2x2_ASAP7_75t_R 8
+    OR2x2_ASAP7_75t_R 8 XOR2x1_ASAP7_75t_R 8 AO22x1_ASAP7_75t_R 8 OA22x2_ASAP7_75t_R 8
+    AOI21x1_ASAP7_75t_R 8 OAI21x1_ASAP7_75t_R 8 MAJx2_ASAP7_75t_R 4 BUFx2_ASAP7_75t_R 8
+}
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_flops 8
+
+# DRAWN LAYOUTS
+set gds_files {}
+foreach vt {R L SL} {
+    lappend gds_files $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+
 # MACROS
 lappend cell_lefs {*}$macro_lefs
+if {[info exists macro_gds]} {
+    lappend gds_files {*}$macro_gds
+}
 lappend slow_libs {*}$macro_slow_libs
 
 # FAST CORNER

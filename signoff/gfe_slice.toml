@@ -3,7 +3,8 @@ design = "designs/gfe_slice.json"
 
 [files]
 synth = "build/gfe_slice/1_synth.v"
-def = "build/gfe_slice/5_place.def"
+def = "build/gfe_slice/8_final.def"
+gds = "build/gfe_slice/gfe_slice.gds"
 
 # MEMORIES
 # The kit's fakeram views are typical only. The models are our own, because the
@@ -25,6 +26,20 @@ name = "fakeram7_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib"
 model = ["macros/fakeram7_128x64.sv"]
+
+# POWER
+# The memories' power for the drop analysis, as the plan gives it; the
+# slice's supply enters at its M6 pins.
+[power]
+macro_mw.fakeram7_64x256 = 1.0
+macro_mw.fakeregfile_64x64 = 0.6
+macro_mw.fakeram7_128x64 = 0.4
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["slice_id[2]"]
+reason = "the slice's row; a slice acts on its position in the row alone (slice_id[1:0]), and the port keeps the three bits that the interface note gives every slice"
 
 # MODES
 [[mode]]

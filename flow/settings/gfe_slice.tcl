@@ -61,16 +61,24 @@ set grid_connects {
     {-layers {M2 M5}}
     {-layers {M5 M6}}
 }
+# A register file is 8.4 um wide, so the core's M5 straps cross its M4
+# supply pins once or twice; M5 straps at 2.16 um over every memory feed
+# those pins from M6 over two and a half times the straps.
 set macro_grids {
-    memories {R0 MY} {{-layers {M4 M5}}}
+    memories {R0 MY} {{-layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3}}
+        {{-layers {M4 M5}} {-layers {M5 M6}}}
 }
 
 # PLACEMENT
 set place_density 0.62
 # Registers held beside their pins through global placement: those of these
-# ports, and those that drive these inputs of hardened blocks.
+# ports, those that drive these inputs of hardened blocks and those that take
+# these outputs of hardened blocks.
 set port_registers {}
 set block_registers {}
+set block_output_registers {}
+# Spare cells beside the slot assigner, where ECO A changes the slot loop.
+set spare_anchor {u_resolve.u_slots.*}
 # Scan chains by clock port: the scan_in and scan_out bits of each chain.
 set scan_chains {clk {0 1 2 3 4 5 6 7}}
 set scan_exclude {}
