@@ -62,11 +62,13 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
 # rst_n and ring_rst_n assert at any time and enter two-stage synchronizers in
 # their own domain, so they have no port budget. Each is bounded to one core
 # period from the pin to the first stage instead, with no hold check; the zero
-# input delay only names its clock.
-set_input_delay {*}$core -max 0 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$ring -max 0 [get_ports ring_rst_n]
-set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
+# input delay only names its clock, and counts from the clock's edge at the
+# source rather than from the registers' mean arrival, so that the bound
+# holds the wire from the pin alone.
+set_input_delay -clock clk -max 0 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock ring_clk -max 0 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 0 [get_ports ring_rst_n]
 set_max_delay 714 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -135,7 +135,7 @@ Port budgets
 
 Every slice port is driven by, or drives, a register of the top beside the
 slice: the row bus stage and the cluster port flops in the strip above the
-outer edge (24 um deep), and the reset copy, the slot release and retirement
+outer edge (34 um deep), and the reset copy, the slot release and retirement
 registers in the mid channel (12 um) below the inner edge. A budget is the
 part of the clock period that the top takes, counted from the mean clock
 arrival. At SS the top's part of a crossing is about:
@@ -196,9 +196,12 @@ strips S and end regions Wwest and Weast, a 2:1 outline needs
 
   Wwest + Weast + 4 Ws + 3 c = 2 (2 Hs + 2 S + m),
 
-so Ws = Hs + S + (2m - 3c - Wwest - Weast)/4. With c = 8, m = 12, S = 24,
-Wwest = 28 and Weast = 12 this is Ws = Hs + 14, which is why the slice is 14
-um wider than high.
+so Ws = Hs + S + (2m - 3c - Wwest - Weast)/4. The slice was sized with c = 8,
+m = 12, S = 24, Wwest = 28 and Weast = 12, which gives Ws = Hs + 14, so the
+slice is 14 um wider than high. The first routing of the top showed that the
+west region was too narrow (see below), so the top now has Wwest = 70 and S =
+34. Each 43.2 um added to the width takes 10.8 um more in each strip, which
+keeps the outline at 2:1 with the same slice.
 
 .. list-table::
    :header-rows: 1
@@ -208,11 +211,11 @@ um wider than high.
      - size (um)
      - contents
    * - west region
-     - 28.03
+     - 70.15
      - L2, draw and ring ports, index fetch, distributor, ring nodes
    * - slices
      - 181.44 x 167.40
-     - at x = 28.032 + 189.408 k, rows at y = 24.03 (MX) and 203.43 (R0)
+     - at x = 71.232 + 189.408 k, rows at y = 34.83 (MX) and 214.23 (R0)
    * - vertical channels
      - 7.97
      - branches of the clock trunk, reset copies
@@ -220,7 +223,7 @@ um wider than high.
      - 12.00
      - clock trunk, reset, retirement and issue-order buses
    * - north and south strips
-     - 23.91 and 24.03
+     - 33.63 and 33.75
      - row index bus, cluster port flops, credit counters
    * - east region
      - 11.78
@@ -228,8 +231,19 @@ um wider than high.
 
 The slice pitch is 189.408 um, a multiple of the M5 pitch (0.048 um), so the
 slices' M5 pins stay on the top's tracks; the vertical channels are 7.968 um
-for that reason. The die is 789.48 x 394.74 um (14,580 sites by 1,454 rows),
-exactly 2 to 1. No channel between slices is wider than 12 um.
+for that reason. The die is 832.68 x 416.34 um (15,380 sites by 1,534 rows),
+exactly 2 to 1. No channel between slices is wider than 12 um. The added
+width and heights are multiples of 0.432 um and 2.16 um, so the slices stay
+on the sites, the rows and the M5 tracks.
+
+The west region was first 28 um wide and the strips 24 um deep. The top's
+west-side logic (index fetch of both rows, the distributor, the restart scans
+and the scoreboard's order queue) then filled the region to 61% and spilled
+about 2,800 um2 of cells into the strips and the mid channel beside slices 0
+and 4. Every connection between the two halves had to cross the strips'
+horizontal tracks, since the slices block M1 to M6 and M7 runs vertically,
+and global routing ended with about 30,000 gcell edges short of horizontal
+tracks, nearly all in the strips and the mid channel of the first column.
 
 Pins
 ~~~~
@@ -248,16 +262,16 @@ edges, M5 on the north and south edges.
      - y 3 to 95
      - L2 channel 1 (row 1 half)
    * - west
-     - y 98 to 183
+     - y 108.8 to 193.8
      - draw commands and the ring
    * - west
-     - y 188 to 207
-     - ``rst_n``, scan, and ``clk`` level with the mid channel (y = 197.43)
+     - y 198.8 to 217.3
+     - ``rst_n``, scan, and ``clk`` level with the mid channel (y = 208.23)
    * - west
-     - y 209 to 392
+     - y 230.6 to 413.6
      - L2 channel 0 (row 0 half)
    * - east
-     - y 165 to 225
+     - y 175.8 to 235.8
      - raster link
    * - north
      - above slice n
@@ -287,7 +301,7 @@ Placement density
 ~~~~~~~~~~~~~~~~~
 
 The top's cells would fill a third of the room outside the slices, but most
-of them belong in the 28 um west region (index fetch, the distributor, the
+of them belong in the west region (index fetch, the distributor, the
 restart scans and the ring). We place at a target density of 0.8. At 0.45
 and 0.65 the placer spread index fetch up to 500 um along the strips, and its
 one-cycle control paths (``pending`` to ``picked_line``, the route queue)
@@ -309,10 +323,37 @@ holds only the ring flops and is stitched on its own.
 Clock
 ~~~~~
 
-``clk`` enters at the middle of the west edge, level with the mid channel. A
-trunk runs east along the mid channel, taps each slice's clock pin at the
-middle of its inner edge (x = 90.72 within the slice), and branches up the
-vertical channels to the strips. The trunk is built in the clock tree stage.
+``clk`` enters at the middle of the west edge, level with the mid channel
+(y = 208.23). The trunk is our own and is built in the clock tree stage from
+placed buffers, not by the tree builder:
+
+- four repeaters run east along the mid channel from the pin to the die's
+  centre (x = 446.06), about 111 um apart;
+- an H spreads from the centre, two arms of 189.4 um with a repeater half way,
+  and each arm's end drives two taps 94.7 um away;
+- each of the four taps stands in the mid channel under one slice column
+  (x = 161.95, 351.36, 540.77, 730.18) and drives the clock pins of the two
+  slices that face each other across the 12 um channel.
+
+Every slice pin is then eight buffer stages and the same length of wire from
+the clock pin, so the slices are balanced by construction and stay balanced
+at every corner. The trunk's buffers are SLVT BUFx12, because at SS a stage
+is about 40 ps in LVT and nearly all of it is the cell's own delay.
+
+The top's registers hang on fourteen branches, one for each region: the west
+region's northern and southern halves, and the north strip, the south strip
+and the rows between the slices of each column. A branch's root stands beside
+the tap of its column and takes the same input as the tap, so that a branch
+and the slices it talks to share the trunk up to the arm's end. The tree
+builder makes each branch's tree. Each branch then gets whole delay stages
+(BUFx4) at its root until its registers' mean arrival at SS is within half a
+stage of the slices' registers, which is the taps' arrival plus the midpoint
+of the slice view's insertion delay (217.5 ps at SS). Because the trunk is
+common to both sides, only the tap, the branch's stages and its tree differ,
+and they scale alike between corners.
+
+The ring clock has a tree of its own from the tree builder; its paths to the
+core clock are crossings.
 
 Layers and power
 ----------------

@@ -23,6 +23,19 @@ if {$unconnected} {
     error "$unconnected supply pins are on no net"
 }
 
+# A net that once reached a port keeps the port's name after the port moved
+# to another net (the scan outputs, once the chains were stitched), and a
+# netlist then shows two drivers on one name. Such nets are renamed.
+set renamed 0
+foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net ne "NULL" && $net ne [$bterm getNet]} {
+        $net rename "[$bterm getName]_inside"
+        incr renamed
+    }
+}
+puts "nets renamed off their port's name: $renamed"
+
 set fill 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} {

@@ -5,11 +5,15 @@ set macro_lefs [list build/gfe_slice/gfe_slice.lef]
 set macro_slow_libs [list build/gfe_slice/gfe_slice_slow.lib]
 set macro_fast_libs [list build/gfe_slice/gfe_slice_fast.lib]
 set macro_typical_libs [list build/gfe_slice/gfe_slice_typical.lib]
+set macro_gds [list build/gfe_slice/gfe_slice.gds]
 
 # FLOORPLAN
 # 2:1 outline from the slice, the strips, the channels and the end regions.
-set die_area {0 0 789.48 394.74}
-set core_area {1.08 1.08 788.4 393.66}
+# The west region is 70 um wide and the strips 33 um deep: at 27 um and 23 um
+# the west region's logic spilled into the strips beside slice 0 and global
+# routing found 30,000 gcell edges short of horizontal tracks there.
+set die_area {0 0 832.68 416.34}
+set core_area {1.08 1.08 831.6 415.26}
 set site asap7sc7p5t
 set halo 2.0
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -21,8 +25,8 @@ set track_script flow/tracks_free_m7.tcl
 # clusters. A slice pitch of 189.408 um keeps the slice pins on the M5 tracks.
 set macro_places {
     slices gfe_slice * {
-        {28.032 203.43 R0} {217.44 203.43 R0} {406.848 203.43 R0} {596.256 203.43 R0}
-        {28.032 24.03 MX} {217.44 24.03 MX} {406.848 24.03 MX} {596.256 24.03 MX}
+        {71.232 214.23 R0} {260.64 214.23 R0} {450.048 214.23 R0} {639.456 214.23 R0}
+        {71.232 34.83 MX} {260.64 34.83 MX} {450.048 34.83 MX} {639.456 34.83 MX}
     }
 }
 
@@ -50,18 +54,22 @@ set grid_connects {
     {-layers {M8 M9} -cut_pitch 0.114}
 }
 set macro_grids {
-    slices {R0 MX} {{-layers {M6 M7} -cut_pitch {0.34 0.08}}}
+    slices {R0 MX} {} {{-layers {M6 M7} -cut_pitch {0.34 0.08}}}
 }
 
 # PLACEMENT
-# The west region is 28 um wide and holds index fetch, the distributor and the
-# restart scans. At a lower density the placer spreads them hundreds of um
-# along the strips, and their one-cycle control paths fail on wire.
+# The west region holds index fetch, the distributor and the restart scans.
+# At a lower density the placer spreads them hundreds of um along the strips,
+# and their one-cycle control paths fail on wire.
 set place_density 0.8
 # Registers held beside their pins through global placement: those of these
-# ports, and those of the row buses that drive these inputs of the slices.
+# ports, those of the row buses that drive these inputs of the slices, and
+# those in the mid channel that take these outputs of the slices.
 set port_registers {l2_* draw_* rast_* clu*}
 set block_registers {bat_*}
+set block_output_registers {bat_free* ret_*}
+# Spare cells beside the distributor, where ECO B compares the credit counts.
+set spare_anchor {distributor.*}
 # Scan chains by clock port: the scan_in and scan_out bits of each chain.
 set scan_chains {clk {0 1 2 3 4 5 6 7} ring_clk {8}}
 # Synchronizer first stages stay plain flops, off the chains.
@@ -70,3 +78,59 @@ set scan_exclude {*sync.meta*}
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# CLOCK TREE
+# The trunk runs along the mid channel (y 208.23 um, the clock pin's height):
+# four repeaters from the west edge to the die's centre, then an H whose arms
+# end at one tap a slice column, under the two slice clock pins that face
+# each other there. Each arm is 189.4 um with a repeater half way, and each
+# tap 94.7 um from its arm's end, so the eight slice pins are alike by
+# construction. The top's registers hang on branches that start at the taps.
+set clock_wire_layer M5
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size 24
+set cts_cluster_diameter 25
+# The trunk's buffers are SLVT: their stages are about 40 ps each in LVT at
+# SS, nearly all of it the cell's own delay, and every register of the top
+# and the slices sits behind eight of them.
+set trunk_buffer BUFx12_ASAP7_75t_SL
+set trunk_delay_buffer BUFx4_ASAP7_75t_L
+set clock_trunk {
+    trunk_root     10.0    208.23 clk
+    trunk_west1    121.0   208.23 trunk_root
+    trunk_west2    232.0   208.23 trunk_west1
+    trunk_west3    343.0   208.23 trunk_west2
+    trunk_centre   446.064 208.23 trunk_west3
+    trunk_arm0     352.2   208.23 trunk_centre
+    trunk_arm1     539.9   208.23 trunk_centre
+    trunk_arm0_end 256.656 208.23 trunk_arm0
+    trunk_arm1_end 635.472 208.23 trunk_arm1
+    trunk_tap0     161.952 208.23 trunk_arm0_end
+    trunk_tap1     351.36  208.23 trunk_arm0_end
+    trunk_tap2     540.768 208.23 trunk_arm1_end
+    trunk_tap3     730.176 208.23 trunk_arm1_end
+}
+set trunk_taps {
+    trunk_tap0 {slice[0].reuse slice[4].reuse}
+    trunk_tap1 {slice[1].reuse slice[5].reuse}
+    trunk_tap2 {slice[2].reuse slice[6].reuse}
+    trunk_tap3 {slice[3].reuse slice[7].reuse}
+}
+# Register branches by region: x below the west edge, y below the south
+# strip's top or above the north strip's bottom, and the middle that splits
+# the west region.
+set trunk_regions {71.232 34.83 381.63 208.23}
+set cts_setup_margin 5
+set cts_hold_margin 5
+
+# GLOBAL ROUTE
+set grt_layer_adjustment 0.25
+set grt_setup_margin 0
+set grt_hold_margin 5
+
+# DETAILED ROUTE
+# The top's last misses on global routes are a few row-bus hops, which
+# detailed routing and the routed repair take on.
+set droute_setup_limit 40
+set droute_passes 30
