@@ -31,13 +31,16 @@ RESET_LEVELS = $(shell $(call design_list,[r["port"] + " " + str(int(r["active"]
 
 include tools/tools.mk
 
-.PHONY: all synth picture check-route floorplan pdn scan place cts route final views equiv bench fourstate scanflush model \
+.PHONY: FORCE all bumps flat portclock free-tracks synth picture check-route floorplan pdn scan place cts route final views equiv bench fourstate scanflush model \
         check-floorplan early ci signoff clean
 
 all: place
 
+FORCE:
+
 # SYNTHESIS
-RTL = $(shell find rtl -name '*.sv')
+# The level's own RTL, as its design file lists it.
+RTL = $(shell $(call design_list,d["files"]))
 
 $(BUILD)/files.f: $(DESIGN)
 	@mkdir -p $(BUILD)
@@ -54,8 +57,18 @@ synth: $(BUILD)/1_synth.v
 
 # LAYOUT
 # Each stage reads the database of the one before and writes its own.
+# The scripts that the stages source are inputs of every stage. A stage runs
+# again when their content changes, not their dates: its list of checksums
+# is written afresh on every call and replaced only when it differs.
+FLOW_HELPERS = flow/scan.tcl flow/trunk.tcl flow/spares.tcl flow/pins.tcl flow/tracks_free_m7.tcl
+
 define stage
-$(BUILD)/$(1).odb: $(2) flow/$(1).tcl flow/settings/$(LEVEL).tcl flow/libraries.tcl
+$(BUILD)/$(1).inputs: FORCE
+	@mkdir -p $(BUILD)
+	@sha256sum flow/$(1).tcl flow/settings/$(LEVEL).tcl flow/libraries.tcl $(FLOW_HELPERS) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/$(1).odb: $(2) $(BUILD)/$(1).inputs
 	@mkdir -p $(BUILD)/logs
 	GFE_LEVEL=$(LEVEL) GFE_BUILD=$(BUILD) $$(PNR_RUN) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
@@ -71,18 +84,30 @@ $(eval $(call stage,6_cts,$(BUILD)/5_place.odb,cts))
 $(eval $(call stage,7_route,$(BUILD)/6_cts.odb,route))
 $(eval $(call stage,8_final,$(BUILD)/7_route.odb,final))
 
+# The GDS takes each cell's drawn layout from the kit, and the slice's from
+# its own GDS, at the top.
+$(BUILD)/$(LEVEL).gds: $(BUILD)/8_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/8_final.def $@ $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  $$(cat $(BUILD)/8_final.streams) > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	tail -2 $(BUILD)/logs/gds.log
+
+final: $(BUILD)/$(LEVEL).gds
+
 flow/%.tcl:
 	@echo "error: the layout script $@ does not exist" >&2
 	@exit 1
 
 # Timing views are written one corner a session, and the slow one also
 # writes the abstract. Sign-off times the top at the typical corner too.
+# They come from the final database, with the slice's clock tree and
+# extracted wires; VIEW_STAGE = 5_place gives early ideal-clock views.
 VIEW_CORNERS = slow fast typical
+VIEW_STAGE ?= 8_final
 VIEWS = $(BUILD)/$(LEVEL)_$(lastword $(VIEW_CORNERS)).lib
 
-$(VIEWS): $(BUILD)/5_place.odb flow/abstract.tcl
+$(VIEWS): $(BUILD)/$(VIEW_STAGE).odb flow/abstract.tcl
 	for corner in $(VIEW_CORNERS); do \
-	  GFE_LEVEL=$(LEVEL) GFE_BUILD=$(BUILD) GFE_CORNER=$$corner $(PNR_RUN) flow/abstract.tcl \
+	  GFE_LEVEL=$(LEVEL) GFE_BUILD=$(BUILD) GFE_CORNER=$$corner GFE_VIEW_STAGE=$(VIEW_STAGE) $(PNR_RUN) flow/abstract.tcl \
 	    > $(BUILD)/logs/abstract_$$corner.log 2>&1 || { tail -30 $(BUILD)/logs/abstract_$$corner.log; exit 1; }; \
 	done
 
@@ -250,6 +275,48 @@ scanflush: $(SCANFLUSH_CELLS)/cells.f
 	  exit 1; \
 	fi
 
+# PORT REGISTER CLOCKS
+# The mean register clock arrival and each core-clock port register's
+# distance from it on the final layout, one corner a session. PORT_EDIT names
+# a script in tests/cases/ that edits the database first, for a case that
+# must fail.
+PORT_EDIT ?=
+PORT_DIR = build/portclock/$(LEVEL)$(if $(PORT_EDIT),-$(basename $(notdir $(PORT_EDIT))))
+
+portclock:
+	@mkdir -p $(PORT_DIR)
+	@failed=0; \
+	for corner in slow fast; do \
+	  GFE_LEVEL=$(LEVEL) GFE_BUILD=$(BUILD) PORT_CORNER=$$corner PORT_EDIT=$(PORT_EDIT) $(PNR_RUN) tests/clock/port_clocks.tcl \
+	    > $(PORT_DIR)/$$corner.log 2>&1 || failed=1; \
+	  grep -E '^portclock|^PORTCLOCK|^edit' $(PORT_DIR)/$$corner.log || { tail -5 $(PORT_DIR)/$$corner.log; failed=1; }; \
+	done; \
+	exit $$failed
+
+# FLAT TIMING
+# The top with the slices' own netlists and wires under it, one corner a
+# session. FLAT_SDC names other constraints, for a case that must fail.
+FLAT_SDC ?=
+FLAT_DIR = build/flat$(if $(FLAT_SDC),-$(basename $(notdir $(FLAT_SDC))))
+
+flat:
+	@mkdir -p $(FLAT_DIR)
+	@failed=0; \
+	for corner in slow fast; do \
+	  FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_DIR) FLAT_SDC=$(FLAT_SDC) $(PNR_RUN) tests/flat/flat_timing.tcl \
+	    > $(FLAT_DIR)/$$corner.log 2>&1 || failed=1; \
+	  grep -E '^flat|^FLAT' $(FLAT_DIR)/$$corner.log || { tail -5 $(FLAT_DIR)/$$corner.log; failed=1; }; \
+	done; \
+	exit $$failed
+
+# FREE M7 TRACKS
+# No wire or via of the final top on the tracks kept free for the chip.
+TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+FREE_TRACKS_DEF ?= $(BUILD)/8_final.def
+
+free-tracks:
+	python3 tests/route/free_tracks.py $(FREE_TRACKS_DEF) $(TECH_LEF)
+
 # ROUTED LEVEL
 # Fails on any router violation or negative routed slack.
 check-route: $(BUILD)/7_route.odb
@@ -265,6 +332,14 @@ picture:
 	QT_QPA_PLATFORM=offscreen GFE_LEVEL=$(LEVEL) GFE_BUILD=$(BUILD) GFE_STAGE=$(PICTURE_STAGE) \
 	  GFE_WIDTH=$(PICTURE_WIDTH) GFE_IMAGE=$(CURDIR)/doc/images/$(LEVEL)_placed.png \
 	  openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+# SUPPLY FEED POINTS
+# The top's [power] sources, at the chip's bumps on its M9 straps. The grid
+# lays each group of straps ground first.
+signoff/gfe_top_bumps.toml: flow/bumps.py flow/settings/gfe_top.tcl
+	python3 flow/bumps.py flow/settings/gfe_top.tcl $@ --bump-pitch 50 --pad 16 --nets VSS VDD
+
+bumps: signoff/gfe_top_bumps.toml
 
 # PROTOCOL MODELS
 model:
@@ -294,9 +369,9 @@ signoff:
 CI_DIR = build/ci
 CI_JOBS ?= 3
 CI_CHECKS = \
-  $(foreach level,$(LEVELS),$(foreach step,function fourstate synth floorplan pdn scan place check_floorplan early equiv,$(level).$(step))) \
-  gfe_slice.views gfe_slice.cts gfe_slice.route gfe_slice.check_route \
-  gfe_slice.scanflush gfe_top.scanflush
+  $(foreach level,$(LEVELS),$(foreach step,function fourstate synth floorplan pdn scan place check_floorplan early \
+    scanflush cts route check_route final equiv,$(level).$(step))) \
+  gfe_slice.views gfe_top.free_tracks
 
 define ci_check
 $(CI_DIR)/status/$(1): $(foreach need,$(2) $(3),$(CI_DIR)/status/$(need))
@@ -322,29 +397,26 @@ ci_early = $(call ci_make,$(1)) early EARLY_OUT=build/signoff-ci/$(1).early
 $(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).function,,,$(call ci_function,$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).fourstate,,,$(call ci_make,$(level)) fourstate)))
 
+# The slice goes to GDS and its views first; the top's synthesis reads them.
 $(eval $(call ci_check,gfe_slice.synth,,,$(call ci_make,gfe_slice) synth))
-$(eval $(call ci_check,gfe_slice.floorplan,gfe_slice.synth,,$(call ci_make,gfe_slice) floorplan))
-$(eval $(call ci_check,gfe_slice.pdn,gfe_slice.floorplan,,$(call ci_make,gfe_slice) pdn))
-$(eval $(call ci_check,gfe_slice.scan,gfe_slice.pdn,,$(call ci_make,gfe_slice) scan))
-$(eval $(call ci_check,gfe_slice.place,gfe_slice.scan,,$(call ci_make,gfe_slice) place))
-$(eval $(call ci_check,gfe_slice.views,gfe_slice.place,,$(call ci_make,gfe_slice) views))
-$(eval $(call ci_check,gfe_slice.check_floorplan,gfe_slice.place,,$(call ci_make,gfe_slice) check-floorplan))
-$(eval $(call ci_check,gfe_slice.early,gfe_slice.synth,gfe_slice.place,$(call ci_early,gfe_slice)))
-$(eval $(call ci_check,gfe_slice.cts,gfe_slice.place,,$(call ci_make,gfe_slice) cts))
-$(eval $(call ci_check,gfe_slice.route,gfe_slice.cts,,$(call ci_make,gfe_slice) route))
-$(eval $(call ci_check,gfe_slice.check_route,gfe_slice.route,,$(call ci_make,gfe_slice) check-route))
-$(eval $(call ci_check,gfe_slice.equiv,gfe_slice.synth,gfe_slice.route,$(call ci_make,gfe_slice) equiv))
-$(eval $(call ci_check,gfe_slice.scanflush,gfe_slice.place,,$(call ci_make,gfe_slice) scanflush))
-
 $(eval $(call ci_check,gfe_top.synth,,gfe_slice.views,$(call ci_make,gfe_top) synth))
-$(eval $(call ci_check,gfe_top.floorplan,gfe_top.synth,gfe_slice.views,$(call ci_make,gfe_top) floorplan))
-$(eval $(call ci_check,gfe_top.pdn,gfe_top.floorplan,,$(call ci_make,gfe_top) pdn))
-$(eval $(call ci_check,gfe_top.scan,gfe_top.pdn,,$(call ci_make,gfe_top) scan))
-$(eval $(call ci_check,gfe_top.place,gfe_top.scan,,$(call ci_make,gfe_top) place))
-$(eval $(call ci_check,gfe_top.check_floorplan,gfe_top.place,,$(call ci_make,gfe_top) check-floorplan))
-$(eval $(call ci_check,gfe_top.early,gfe_top.synth,gfe_top.place,$(call ci_early,gfe_top)))
-$(eval $(call ci_check,gfe_top.equiv,gfe_top.synth,gfe_top.place,$(call ci_make,gfe_top) equiv))
+$(eval $(call ci_check,gfe_slice.views,gfe_slice.final,,$(call ci_make,gfe_slice) views))
+
+$(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).floorplan,$(level).synth,,$(call ci_make,$(level)) floorplan)))
+$(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).pdn,$(level).floorplan,,$(call ci_make,$(level)) pdn)))
+$(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).scan,$(level).pdn,,$(call ci_make,$(level)) scan)))
+$(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).place,$(level).scan,,$(call ci_make,$(level)) place)))
+$(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).check_floorplan,$(level).place,,$(call ci_make,$(level)) check-floorplan)))
+$(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).early,$(level).synth,$(level).place,$(call ci_early,$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).cts,$(level).place,,$(call ci_make,$(level)) cts)))
+$(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).route,$(level).cts,,$(call ci_make,$(level)) route)))
+$(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).check_route,$(level).route,,$(call ci_make,$(level)) check-route)))
+$(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).final,$(level).route,,$(call ci_make,$(level)) final)))
+$(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).equiv,$(level).synth,$(level).final,$(call ci_make,$(level)) equiv)))
+
+$(eval $(call ci_check,gfe_slice.scanflush,gfe_slice.place,,$(call ci_make,gfe_slice) scanflush))
 $(eval $(call ci_check,gfe_top.scanflush,gfe_top.place,gfe_slice.scanflush,$(call ci_make,gfe_top) scanflush))
+$(eval $(call ci_check,gfe_top.free_tracks,gfe_top.final,,$(call ci_make,gfe_top) free-tracks))
 
 ci:
 	@rm -rf $(CI_DIR)/status $(CI_DIR)/logs

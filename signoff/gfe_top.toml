@@ -1,9 +1,13 @@
-include = "signoff/gfe_top.limits.toml"
+include = ["signoff/gfe_top.limits.toml", "signoff/gfe_top_bumps.toml"]
 design = "designs/gfe_top.json"
+# The top holds eight slices under a whole die of rows, so every tool gets
+# four times its usual time.
+patience = 4
 
 [files]
 synth = "build/gfe_top/1_synth.v"
-def = "build/gfe_top/5_place.def"
+def = "build/gfe_top/8_final.def"
+gds = "build/gfe_top/gfe_top.gds"
 
 # HARDENED SLICE
 [[macro]]
@@ -46,6 +50,12 @@ ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0 }
 stage = "layout"
 reason = "the chains are stitched after placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["draw_data[0]"]
+reason = "bit 0 of a draw's base address; the base is a multiple of the index size, two or four bytes, so the bit is always 0"
 
 # RESETS
 [[crossing]]
