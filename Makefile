@@ -355,11 +355,22 @@ EARLY_OUT ?= build/signoff-early/$(LEVEL)
 early:
 	signoff run $(CONFIG) --early $(EARLY_INPUT) -j $(THREADS) --out $(EARLY_OUT)
 
+# Every level from its sources to GDS, each level's whole sign-off run (the
+# slice first, since the top's run reads its report), and the project's own
+# checks. Every step runs, and the target fails if any did.
+SLICE_CHECKS = check-floorplan fourstate scanflush portclock
+TOP_CHECKS = check-floorplan fourstate scanflush portclock free-tracks
+
 signoff:
-	$(MAKE) LEVEL=gfe_slice final views
-	signoff run signoff/gfe_slice.toml -j $(THREADS)
-	$(MAKE) LEVEL=gfe_top final
-	signoff run signoff/gfe_top.toml -j $(THREADS)
+	@failed=0; \
+	$(MAKE) LEVEL=gfe_slice final views || failed=1; \
+	signoff run signoff/gfe_slice.toml -j $(THREADS) || failed=1; \
+	for check in $(SLICE_CHECKS); do $(MAKE) LEVEL=gfe_slice $$check || failed=1; done; \
+	$(MAKE) LEVEL=gfe_top final || failed=1; \
+	for check in $(TOP_CHECKS); do $(MAKE) LEVEL=gfe_top $$check || failed=1; done; \
+	$(MAKE) flat || failed=1; \
+	signoff run signoff/gfe_top.toml -j $(THREADS) || failed=1; \
+	exit $$failed
 
 # CONTINUOUS INTEGRATION
 # Every check is a target that records pass or fail in its own file and never
