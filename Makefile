@@ -31,7 +31,7 @@ RESET_LEVELS = $(shell $(call design_list,[r["port"] + " " + str(int(r["active"]
 
 include tools/tools.mk
 
-.PHONY: FORCE all bumps flat portclock free-tracks synth picture check-route floorplan pdn scan place cts route final views equiv bench fourstate scanflush model \
+.PHONY: FORCE all bumps flat portclock free-tracks slot-loop synth picture check-route floorplan pdn scan place cts route final views equiv bench fourstate scanflush model \
         check-floorplan early ci signoff clean
 
 all: place
@@ -289,9 +289,22 @@ portclock:
 	for corner in slow fast; do \
 	  GFE_LEVEL=$(LEVEL) GFE_BUILD=$(BUILD) PORT_CORNER=$$corner PORT_EDIT=$(PORT_EDIT) $(PNR_RUN) tests/clock/port_clocks.tcl \
 	    > $(PORT_DIR)/$$corner.log 2>&1 || failed=1; \
-	  grep -E '^portclock|^PORTCLOCK|^edit' $(PORT_DIR)/$$corner.log || { tail -5 $(PORT_DIR)/$$corner.log; failed=1; }; \
+	  grep -a -E '^portclock|^PORTCLOCK|^edit' $(PORT_DIR)/$$corner.log || { tail -5 $(PORT_DIR)/$$corner.log; failed=1; }; \
 	done; \
 	exit $$failed
+
+# SLOT-UPDATE LOOP
+# The slice's slot loop against the 60 ps that ECO A needs. SLOT_LOOP_EDIT
+# names a script in tests/cases/ that edits the database first, for a case
+# that must fail.
+SLOT_LOOP_EDIT ?=
+
+slot-loop:
+	@mkdir -p build/slot-loop
+	@GFE_LEVEL=gfe_slice GFE_BUILD=build/gfe_slice SLOT_LOOP_EDIT=$(SLOT_LOOP_EDIT) $(PNR_RUN) tests/timing/slot_loop.tcl \
+	  > build/slot-loop/run.log 2>&1 && status=0 || status=$$?; \
+	grep -a -E '^slot loop|^SLOTLOOP|^edit' build/slot-loop/run.log || tail -5 build/slot-loop/run.log; \
+	exit $$status
 
 # FLAT TIMING
 # The top with the slices' own netlists and wires under it, one corner a
@@ -305,7 +318,7 @@ flat:
 	for corner in slow fast; do \
 	  FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_DIR) FLAT_SDC=$(FLAT_SDC) $(PNR_RUN) tests/flat/flat_timing.tcl \
 	    > $(FLAT_DIR)/$$corner.log 2>&1 || failed=1; \
-	  grep -E '^flat|^FLAT' $(FLAT_DIR)/$$corner.log || { tail -5 $(FLAT_DIR)/$$corner.log; failed=1; }; \
+	  grep -a -E '^flat|^FLAT' $(FLAT_DIR)/$$corner.log || { tail -5 $(FLAT_DIR)/$$corner.log; failed=1; }; \
 	done; \
 	exit $$failed
 
@@ -358,7 +371,7 @@ early:
 # Every level from its sources to GDS, each level's whole sign-off run (the
 # slice first, since the top's run reads its report), and the project's own
 # checks. Every step runs, and the target fails if any did.
-SLICE_CHECKS = check-floorplan fourstate scanflush portclock
+SLICE_CHECKS = check-floorplan fourstate scanflush portclock slot-loop
 TOP_CHECKS = check-floorplan fourstate scanflush portclock free-tracks
 
 signoff:
