@@ -278,11 +278,16 @@ verdict pin_sides [expr {![llength $wrong]}] \
 # SCAN CHAINS
 # Each chain is followed from its scan_in port through SI and QN, and through
 # a hardened block from its scan_in pin to its scan_out pin.
+# Spare flops stay off the chains until a change in metal puts them to use.
 set scan_flops {}
+set spare_flop_count 0
 foreach inst $cells {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-        dict set scan_flops [$inst getName] 0
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[string match spare_flop_* [$inst getName]]} {
+        incr spare_flop_count
+        continue
     }
+    dict set scan_flops [$inst getName] 0
 }
 # Repairs may put buffers or inverters into a chain, so each hop is searched
 # through them.
@@ -361,7 +366,7 @@ if {$unchained || $repeated || $plain} {
     lappend wrong "$unchained scan flops on no chain, $repeated on two, $plain plain flops left"
 }
 verdict scan_chains [expr {![llength $wrong]}] \
-    "[dict size $scan_flops] scan flops in [llength $lengths] chains by clock [dict get $targets chains], lengths $lengths [join [lrange $wrong 0 9] {; }]"
+    "[dict size $scan_flops] scan flops in [llength $lengths] chains by clock [dict get $targets chains], lengths $lengths, $spare_flop_count spare flops off the chains [join [lrange $wrong 0 9] {; }]"
 
 # SLVT SHARE
 # Over every standard cell of the level; taps, fill and decaps hold no logic
