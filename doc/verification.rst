@@ -207,5 +207,96 @@ among all standard cells of the placed level, taps, fill and decaps left
 out, and fails above 25%. ``tests/cases/gfe_slice_slvt_third.tcl`` swaps
 every third cell that has an SLVT twin, which gives the slice 39.4%, and is
 run as ``GFE_EDIT=tests/cases/gfe_slice_slvt_third.tcl make check-floorplan``.
-The placed slice has 9.0% (6,210 of 68,761 cells) and the top 3.5% (3,352 of
-97,157, slices not counted).
+The placed slice has 8.9% (6,273 of 70,411 cells) and the top 2.7% (2,633 of
+98,978, slices not counted), at commit 6645464.
+
+Port-register clocks
+--------------------
+
+``make portclock LEVEL=...`` reads the final layout and the flow's extracted
+wires, one corner a session, and prints the mean clock arrival over the
+level's registers (its insertion delay). It then finds every register within
+three logic gates of a port of the core clock, buffers and inverters not
+counted, and fails if one lies more than 30 ps from the mean.
+``tests/cases/port_clock_late.tcl`` puts four buffers before the clock pin
+of one register that drives an output, and is run as ``PORT_EDIT=...``. On
+the slice it fails at both corners (+93.9 ps at SS, +48.5 ps at FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - insertion at SS / FF
+     - port registers
+     - farthest from the mean, SS / FF
+   * - slice
+     - 224.6 / 129.1 ps
+     - 3,854
+     - +8.0 / +9.3 ps
+   * - top
+     - 555.1 / 362.1 ps
+     - 4,137
+     - -27.2 / -17.2 ps
+
+Flat timing
+-----------
+
+``make flat`` times the top's final netlist with every slice's own final
+netlist under it and the slices' extracted wires read at their instance
+paths, one corner a session, with the top's functional constraints. It
+fails on a negative setup slack at SS or a negative hold slack at SS or FF.
+The port budgets then count from the mean over all 121,476 registers, the
+slices' included, where the top's own run counts the top's registers alone.
+``FLAT_SDC=tests/cases/flat_setup_short.sdc`` adds 300 ps of setup
+uncertainty and fails at -306.3 ps.
+
+At commit 6645464 the check fails: -6.3 ps of setup at SS on the L2 return
+data of row 0 (input port to the return skid), and -8.3 ps of hold at FF on
+``scan_out[5]`` and about 1 ps on some ``clu5_data`` outputs. Hold at SS is
++23.0 ps. These misses are in ``signoff/pending``.
+
+Free M7 tracks
+--------------
+
+``make free-tracks LEVEL=gfe_top`` reads every wire and via of the final DEF,
+supply nets included, and fails on an M7 shape on or across a free track (at
+0.144 um plus multiples of 0.192 um). ``tests/cases/m7_on_free_track.def``
+has one wire on a free track and one across one, and fails on both. The
+routed top has 49,345 M7 shapes and none on the free tracks.
+
+Slot-update loop
+----------------
+
+``make slot-loop`` reports the worst setup slack at SS, on the final slice
+with the flow's extracted wires, of every path from the registers that make
+the lanes' miss bits (``held_lookup``, ``held_kind``, ``held_cross``) or from
+the slot base to a register of the slot assigner, and fails under the 60 ps
+that ECO A needs. The routed slice has +61.1 ps.
+``SLOT_LOOP_EDIT=tests/cases/slot_loop_slow.tcl`` puts a buffer after every
+base bit and fails at +36.5 ps.
+
+Surviving mutants
+-----------------
+
+The sign-off command's mutation check passes at both levels. These mutants
+survive the top's testbench, with our reading of each:
+
+- ``gfe_top_pkg.sv:126``, a constant of the list room's rounding. The room
+  left in a slot is at least 225 indices (113 wide) while a list batch is at
+  most 192 (96), so the rounding never decides a list cut. No output defined
+  by the specification changes.
+- ``gfe_resolve_pkg.sv:95``, one bit of a bank's set match of pending entry 3.
+  A bank issues a tag read only while fewer than four misses are pending, so
+  entry 3's match is never used while a lookup is compared.
+- ``gfe_scrub_control.sv:22``, slice 3's scrub done at reset. Slice 3 then
+  frees its slots early at its own ports, but every slice leaves reset in
+  the same cycle and slice 3 gets its first batch after slices 0 to 2, so
+  nothing changes at the top's ports. The slice's testbench is where it can
+  be seen; the top's mutation run uses the top's testbench only.
+- ``gfe_group_former.sv:422``, the quotient register of instance packing,
+  which is read only with packing on; packing is tied off until ECO A.
+
+The slice's testbench leaves one survivor, ``gfe_batch_buffer.sv:42``, a
+bank's reset stuck inactive in the logic of the batch buffer's upper-half
+flag. These are listed here as weaknesses of the testbenches, not as
+equivalent mutants: none was proved equivalent.

@@ -100,6 +100,36 @@ decided something.
      - not run
      - not run
      - 78,143 cells
+   * - r07 a
+     - gfe_slice
+     - GDS, sign-off
+     - LANES 4
+     - +11.5 (flow)
+     - 0
+     - +5.5 (FF, flow)
+     - none short of tracks
+     - 0
+     - sign-off FAIL (drop 1.29%, slew, port buffers)
+   * - r07 b
+     - gfe_slice
+     - GDS, sign-off
+     - LANES 4
+     - +26.5 (sign-off)
+     - 0
+     - +4.2 (FF, sign-off)
+     - none short of tracks
+     - 0
+     - SIGNOFF PASS, 74,326 placed cells
+   * - r08
+     - gfe_top
+     - GDS
+     - LANES 4
+     - +5.5 (flow)
+     - 0
+     - +4.6 (FF, flow)
+     - 85 tracks, none short at the end
+     - 0
+     - 78,979 cells, 832.68 x 416.34 um
 
 Records
 -------
@@ -115,3 +145,7 @@ Records
   memory rows moved onto the M4 track grid.
 - ``r06_ci_trial.rst``: the CI run on a clean clone, and the top's placed
   timing at that commit.
+- ``r07_slice_gds_signoff.rst``: the slice to GDS and its first two whole
+  sign-off runs.
+- ``r08_top_trunk_route.rst``: the top's clock trunk and branches, the wider
+  west region, and the top routed to GDS.
