@@ -59,14 +59,16 @@ synth: $(BUILD)/1_synth.v
 # Each stage reads the database of the one before and writes its own.
 # The scripts that the stages source are inputs of every stage. A stage runs
 # again when their content changes, not their dates: its list of checksums
-# is written afresh on every call and replaced only when it differs.
+# is written afresh on every call, under a name of its own since several
+# calls can run at once, and replaces the list only when it differs.
 FLOW_HELPERS = flow/scan.tcl flow/trunk.tcl flow/spares.tcl flow/pins.tcl flow/tracks_free_m7.tcl
 
 define stage
 $(BUILD)/$(1).inputs: FORCE
 	@mkdir -p $(BUILD)
-	@sha256sum flow/$(1).tcl flow/settings/$(LEVEL).tcl flow/libraries.tcl $(FLOW_HELPERS) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; \
+	sha256sum flow/$(1).tcl flow/settings/$(LEVEL).tcl flow/libraries.tcl $(FLOW_HELPERS) > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 
 $(BUILD)/$(1).odb: $(2) $(BUILD)/$(1).inputs
 	@mkdir -p $(BUILD)/logs
@@ -336,14 +338,15 @@ check-route: $(BUILD)/7_route.odb
 	python3 flow/check_route.py $(BUILD)
 
 # PICTURE
-# The layout picture in doc/images comes from this target.
-PICTURE_STAGE ?= 5_place
+# The layout pictures in doc/images come from this target, from the final
+# layout unless PICTURE_STAGE names another stage.
+PICTURE_STAGE ?= 8_final
 PICTURE_WIDTH ?= 800
 
 picture:
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen GFE_LEVEL=$(LEVEL) GFE_BUILD=$(BUILD) GFE_STAGE=$(PICTURE_STAGE) \
-	  GFE_WIDTH=$(PICTURE_WIDTH) GFE_IMAGE=$(CURDIR)/doc/images/$(LEVEL)_placed.png \
+	  GFE_WIDTH=$(PICTURE_WIDTH) GFE_IMAGE=$(CURDIR)/doc/images/$(LEVEL)_layout.png \
 	  openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 
 # SUPPLY FEED POINTS
@@ -423,7 +426,7 @@ $(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).fourstate,,,$(call ci_
 
 # The slice goes to GDS and its views first; the top's synthesis reads them.
 $(eval $(call ci_check,gfe_slice.synth,,,$(call ci_make,gfe_slice) synth))
-$(eval $(call ci_check,gfe_top.synth,,gfe_slice.views,$(call ci_make,gfe_top) synth))
+$(eval $(call ci_check,gfe_top.synth,gfe_slice.views,,$(call ci_make,gfe_top) synth))
 $(eval $(call ci_check,gfe_slice.views,gfe_slice.final,,$(call ci_make,gfe_slice) views))
 
 $(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).floorplan,$(level).synth,,$(call ci_make,$(level)) floorplan)))
@@ -431,15 +434,15 @@ $(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).pdn,$(level).floorplan
 $(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).scan,$(level).pdn,,$(call ci_make,$(level)) scan)))
 $(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).place,$(level).scan,,$(call ci_make,$(level)) place)))
 $(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).check_floorplan,$(level).place,,$(call ci_make,$(level)) check-floorplan)))
-$(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).early,$(level).synth,$(level).place,$(call ci_early,$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).early,$(level).synth $(level).place,,$(call ci_early,$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).cts,$(level).place,,$(call ci_make,$(level)) cts)))
 $(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).route,$(level).cts,,$(call ci_make,$(level)) route)))
 $(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).check_route,$(level).route,,$(call ci_make,$(level)) check-route)))
 $(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).final,$(level).route,,$(call ci_make,$(level)) final)))
-$(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).equiv,$(level).synth,$(level).final,$(call ci_make,$(level)) equiv)))
+$(foreach level,$(LEVELS),$(eval $(call ci_check,$(level).equiv,$(level).synth $(level).final,,$(call ci_make,$(level)) equiv)))
 
 $(eval $(call ci_check,gfe_slice.scanflush,gfe_slice.place,,$(call ci_make,gfe_slice) scanflush))
-$(eval $(call ci_check,gfe_top.scanflush,gfe_top.place,gfe_slice.scanflush,$(call ci_make,gfe_top) scanflush))
+$(eval $(call ci_check,gfe_top.scanflush,gfe_top.place gfe_slice.scanflush,,$(call ci_make,gfe_top) scanflush))
 $(eval $(call ci_check,gfe_top.free_tracks,gfe_top.final,,$(call ci_make,gfe_top) free-tracks))
 
 ci:
