@@ -10,6 +10,7 @@ usage: gds.py DEF OUT.gds LYT --lef FILE... --gds FILE...
 """
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -28,12 +29,17 @@ def main():
     tech.load(args.lyt)
     options = tech.load_layout_options
     # The LEF paths are given in full: the technology's own are relative to
-    # the DEF's folder, and a missing one loses the vias with only a warning.
-    options.lefdef_config.lef_files = args.lef
+    # the DEF's folder, and a missing one loses the vias, or turns a macro
+    # into an empty one placed without its mirror offset, with only a
+    # warning.
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.read_lef_with_def = False
 
     layout = db.Layout()
     layout.read(args.def_file, options)
+    for path in options.lefdef_config.lef_files:
+        if not os.path.isfile(path):
+            sys.exit(f"error: no LEF file {path}")
     tops = layout.top_cells()
     if len(tops) != 1:
         sys.exit(f"error: the DEF gave {len(tops)} top cells")
@@ -72,7 +78,25 @@ def main():
         if not name.startswith("fakeram") and not name.startswith("fakeregfile"):
             sys.exit(f"error: {name} has no drawn layout")
 
-    layout.write(args.out)
+    # Every instance must lie inside the die, which a macro placed mirrored
+    # without its LEF size does not.
+    with open(args.def_file) as def_text:
+        for line in def_text:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                def_units = float(line.split()[3])
+            if line.startswith("DIEAREA"):
+                numbers = [float(word) for word in line.replace("(", " ").replace(")", " ").split()[1:5]]
+                break
+    die = db.DBox(*[number / def_units for number in numbers])
+    for instance in top.each_inst():
+        box = instance.dbbox()
+        if not box.empty() and (not die.contains(box.p1) or not die.contains(box.p2)):
+            sys.exit(f"error: {layout.cell(instance.cell_index).name} at {instance.dcplx_trans} lies outside the die")
+
+    # Without dates in the file, the same layout gives the same bytes.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"wrote {args.out}")
 
 
