@@ -21,7 +21,7 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # Core clock ports and chains 0-7
-set core_inputs [get_ports {rst_n l2_req*_ready l2_ret*_valid l2_ret*_data* draw_valid draw_data* clu*_credit rast_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_inputs [get_ports {l2_req*_ready l2_ret*_valid l2_ret*_data* draw_valid draw_data* clu*_credit rast_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_outputs [get_ports {l2_req*_valid l2_req*_addr* l2_ret*_ready draw_ready clu*_valid clu*_data* rast_valid rast_data* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
@@ -29,12 +29,24 @@ set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # Ring clock ports and chain 8
-set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data* scan_in[8]}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data* scan_in[8]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data* scan_out[8]}]
 set_input_delay {*}$ring -max 4000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
+
+# Asynchronous resets
+# As in the functional mode, rst_n and ring_rst_n enter two-stage
+# synchronizers at any time, so each is bounded to one core period from the
+# pin to the first stage with no hold check; the zero input delay only names
+# its clock.
+set_input_delay -clock clk -max 0 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock ring_clk -max 0 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 0 [get_ports ring_rst_n]
+set_max_delay 714 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # PORT DRIVERS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

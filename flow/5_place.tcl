@@ -208,7 +208,8 @@ dict for {domain flops} $by_domain {
 # SCAN ENABLE TREE
 # scan_en reaches every scan flop and clock gate, so it gets a tree of its
 # own: leaf buffers for each 20 um square of loads, at most 24 loads each, in
-# order of x, then the repair below buffers the trunk. The timer holds
+# order of x, each placed at the centre of its loads, then the repair below
+# buffers the trunk. The timer holds
 # scan_en constant in the functional mode, so the repair would not size
 # these leaves by their slew.
 set scan_en [[$block findBTerm scan_en] getNet]
@@ -219,15 +220,22 @@ foreach term [$scan_en getITerms] {
     if {![$term isInputSignal]} continue
     lassign [[$term getInst] getLocation] x y
     set key [expr {$x / $bin}],[expr {$y / $bin}]
-    dict lappend bins $key [list $x "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    dict lappend bins $key [list $x $y "[[$term getInst] getName]/[[$term getMTerm] getName]"]
 }
 set leaves 0
 dict for {key loads} $bins {
-    set pins [lmap load [lsort -integer -index 0 $loads] { lindex $load 1 }]
-    for {set first 0} {$first < [llength $pins]} {incr first $leaf_loads} {
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R \
-            -load_pins [get_pins [lrange $pins $first [expr {$first + $leaf_loads - 1}]]] \
-            -buffer_name scan_en_leaf -net_name scan_en_leaf
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $leaf_loads} {
+        set group [lrange $loads $first [expr {$first + $leaf_loads - 1}]]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $group {
+            set sum_x [expr {$sum_x + [lindex $load 0]}]
+            set sum_y [expr {$sum_y + [lindex $load 1]}]
+        }
+        set centre [list [expr {$sum_x / [llength $group] / $micron}] [expr {$sum_y / [llength $group] / $micron}]]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins [lmap load $group { lindex $load 2 }]] \
+            -location $centre -buffer_name scan_en_leaf -net_name scan_en_leaf
         incr leaves
     }
 }
