@@ -36,6 +36,7 @@
     "rtl/top/gfe_scoreboard.sv",
     "rtl/top/gfe_send_port.sv",
     "rtl/top/gfe_skid.sv",
+    "rtl/top/gfe_line_skid.sv",
     "rtl/top/gfe_start_state.sv",
     "rtl/top/gfe_top.sv"
   ],

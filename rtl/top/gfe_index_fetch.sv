@@ -206,7 +206,7 @@ module gfe_index_fetch
   assign head_slots = head.shared ? head_load.slots : (3 * gfe_pkg::ROW_SLICES)'(head.slot) << (3 * head.position);
 
   // RETURN
-  gfe_skid #(
+  gfe_line_skid #(
     .WIDTH(gfe_pkg::LINE_BITS)
   ) return_skid (
     .clk(clk),
