@@ -111,6 +111,49 @@ report_worst_slack -min
 report_tns -max
 report_tns -min
 
+# ROUTED REPAIR
+# Where the routed layout still misses, one round of repair on the extracted
+# wires: the fill comes out, the repairs change cells and buffers on the
+# failing paths and drop the wires of the nets they touch, and those nets
+# are routed again before the rows are filled afresh.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup_slack < 0 || $hold_slack < 0} {
+    puts [format "routed repair: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+    remove_fillers
+    global_route -start_incremental
+    # The repaired nets are routed again afterwards, which took back a few
+    # ps on the top, so the repair aims 5 ps beyond zero.
+    repair_timing -setup -setup_margin 5
+    if {[llength $macro_clock_pins]} {
+        set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
+    }
+    repair_timing -hold -hold_margin 0
+    if {[llength $macro_clock_pins]} {
+        unset_clock_uncertainty -hold $macro_clock_pins
+    }
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    detailed_route -droute_end_iter $droute_passes -output_drc $build/7_route_drc.rpt -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+    check_antennas -report_file $build/7_route_antennas.rpt
+
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/7_route.spef
+    read_spef $build/7_route.spef
+    report_checks -path_delay max -scenes slow -format end -group_path_count 10
+    report_checks -path_delay max -scenes slow -fields {slew cap fanout}
+    report_checks -path_delay min -scenes fast -format end -group_path_count 10
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns -max
+    report_tns -min
+}
+
 write_db $build/7_route.odb
 write_def $build/7_route.def
 write_sdc $build/7_route.sdc

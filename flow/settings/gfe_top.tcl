@@ -130,7 +130,8 @@ set grt_setup_margin 0
 set grt_hold_margin 5
 
 # DETAILED ROUTE
-# The top's last misses on global routes are a few row-bus hops, which
-# detailed routing and the routed repair take on.
-set droute_setup_limit 40
+# The top's last misses on global routes are row-bus hops between columns,
+# which detailed routing and the routed repair take on; routed wires came out
+# 37 ps better than the global routes on them.
+set droute_setup_limit 60
 set droute_passes 30
