@@ -209,6 +209,67 @@ Changes after the reviews
        and the last primitive flit is marked.
      - slice ``workload`` rate; top ``workload`` (``index_rate_pct``)
 
+Review of the top's layout changes
+----------------------------------
+
+The wider outline, the clock trunk with its register branches, the copy of
+the row bus's first line for the restart scan and the spare cells were
+reviewed in the same way, against the statement of work, the plan and the
+floorplan note. The rows give each finding and what we did with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - L1
+     - The branch means (576 to 629 ps at SS) put the mean over all
+       registers at 601 ps or more, not 555 ps, so the port registers on
+       the west branches would lie 62 to 74 ps from it.
+     - serious
+     - No fault in the layout. The branch means are the clock tree stage's
+       estimates, with clock wires taken at M5's resistance; 555 ps is the
+       mean on the routed and extracted top. The note now says which stage
+       each figure comes from.
+     - ``make portclock`` on the final top (27.2 ps at SS, 17.2 ps at FF)
+   * - L2
+     - The two west branches (13,475 registers) come out 32 and 44 ps late
+       with no delay stage, beyond the half-stage rule, and their lateness
+       is mostly wire.
+     - serious
+     - Open. Their paths meet timing on the routed top and their port
+       registers lie within the window, but the branches should start
+       earlier on the trunk so that stages can balance them.
+     - routed slack; ``make portclock``
+   * - L3
+     - The branches aim at the slice pins plus the midpoint of the view's
+       insertion (213.5 ps at SS), while the slice's port budgets count
+       from its mean register arrival (224.6 ps), so registers beside the
+       slices aim about 11 ps early.
+     - minor
+     - Open. The aim should be the slice's mean arrival, written with its
+       views.
+     - flat timing
+   * - L4
+     - The note claimed the slices stand on the sites and called the
+       centre of the slice array the die's centre; row 0 is 0.12 um off the
+       top's rows, which leaves a part row in the mid channel.
+     - minor
+     - The note is corrected. The slices stand on the M5 tracks, as the
+       plan's outline did; the part row holds no cells.
+     - floorplan check
+   * - L5
+     - The spare flops take D from their own QN and toggle every cycle,
+       which contradicts "every input tied".
+     - minor
+     - Kept, and the note says so. A spare flop then starts and ends a
+       timed path like any register; 72 such flops toggle in the block.
+     - sign-off ``constrained`` and ``power``
+
 Review of the specification
 ---------------------------
 

@@ -233,8 +233,10 @@ The slice pitch is 189.408 um, a multiple of the M5 pitch (0.048 um), so the
 slices' M5 pins stay on the top's tracks; the vertical channels are 7.968 um
 for that reason. The die is 832.68 x 416.34 um (15,380 sites by 1,534 rows),
 exactly 2 to 1. No channel between slices is wider than 12 um. The added
-width and heights are multiples of 0.432 um and 2.16 um, so the slices stay
-on the sites, the rows and the M5 tracks.
+width is a multiple of the M5 pitch and the heights of the row height, so
+the slices stay on the M5 tracks as in the first outline. Row 0 stands
+0.12 um off the top's rows, which leaves a part row in the mid channel that
+holds no cells.
 
 The west region was first 28 um wide and the strips 24 um deep. The top's
 west-side logic (index fetch of both rows, the distributor, the restart scans
@@ -320,6 +322,15 @@ one for each chain. No hop of a chain then crosses more than one leg's area,
 and the chains differ in length by a few flops. Chain 8 on ``ring_clk``
 holds only the ring flops and is stitched on its own.
 
+The slices' scan inputs are therefore driven by the top's flops and not, as
+in the RTL, by the slice before. The sign-off equivalence check compares
+every macro input with the synthesized netlist and takes only ports as
+rewired, so it counts these 64 pins as different. Stitching all of the top's
+flops after the last slice keeps the slices' inputs as in the RTL, but the
+chains then end far from the scan pins, and in a trial placement the scan
+outputs missed their functional budget by up to 184 ps, so we kept the
+legs.
+
 Clock
 ~~~~~
 
@@ -327,8 +338,8 @@ Clock
 (y = 208.23). The trunk is our own and is built in the clock tree stage from
 placed buffers, not by the tree builder:
 
-- four repeaters run east along the mid channel from the pin to the die's
-  centre (x = 446.06), about 111 um apart;
+- four repeaters run east along the mid channel from the pin to the centre
+  of the slice array (x = 446.06), about 111 um apart;
 - an H spreads from the centre, two arms of 189.4 um with a repeater half way,
   and each arm's end drives two taps 94.7 um away;
 - each of the four taps stands in the mid channel under one slice column
@@ -348,12 +359,25 @@ and the slices it talks to share the trunk up to the arm's end. The tree
 builder makes each branch's tree. Each branch then gets whole delay stages
 (BUFx4) at its root until its registers' mean arrival at SS is within half a
 stage of the slices' registers, which is the taps' arrival plus the midpoint
-of the slice view's insertion delay (217.5 ps at SS). Because the trunk is
+of the slice view's insertion delay (213.5 ps at SS). These arrivals are the
+clock tree stage's estimates, with clock wires at M5's resistance; on the
+routed top the mean register arrival is 555 ps at SS and 362 ps at FF.
+Because the trunk is
 common to both sides, only the tap, the branch's stages and its tree differ,
 and they scale alike between corners.
 
 The ring clock has a tree of its own from the tree builder; its paths to the
 core clock are crossings.
+
+Spare cells
+~~~~~~~~~~~
+
+After global placement, 104 spare gates and 8 spare scan flops are placed
+around the distributor's register nearest its centre (and, in each slice,
+around the slot assigner's). Each gate input has a tie cell of its own. A
+spare flop is clocked by ``clk`` and stays off the chains, with its scan
+enable and scan input tied low and D taken from its own QN, so it toggles
+and starts and ends a timed path like any register.
 
 Layers and power
 ----------------
