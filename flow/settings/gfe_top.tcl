@@ -133,5 +133,5 @@ set grt_hold_margin 5
 # The top's last misses on global routes are row-bus hops between columns,
 # which detailed routing and the routed repair take on; routed wires came out
 # 37 ps better than the global routes on them.
-set droute_setup_limit 60
+set droute_setup_limit 80
 set droute_passes 30
