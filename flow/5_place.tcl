@@ -253,8 +253,12 @@ foreach port [get_ports {scan_in* scan_out*}] {
 puts "scan port buffers: $scan_port_buffers"
 
 # REPAIR AND LEGALIZATION
+# The constraints hold scan_en constant, and the repair leaves a constant
+# net's slew alone, so its tree is repaired with the constant lifted.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 detailed_placement
 optimize_mirroring

@@ -112,23 +112,24 @@ report_tns -max
 report_tns -min
 
 # ROUTED REPAIR
-# Where the routed layout still misses, one round of repair on the extracted
-# wires: the fill comes out, the repairs change cells and buffers on the
+# Where the routed layout misses, or keeps less than the level's margins,
+# one round of repair on the extracted wires: the fill comes out, the repairs change cells and buffers on the
 # failing paths and drop the wires of the nets they touch, and those nets
 # are routed again before the rows are filled afresh.
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup_slack < 0 || $hold_slack < 0} {
+lassign $route_repair_margins setup_aim hold_aim
+if {$setup_slack < $setup_aim || $hold_slack < $hold_aim} {
     puts [format "routed repair: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
     remove_fillers
     global_route -start_incremental
     # The repaired nets are routed again afterwards, which took back a few
-    # ps on the top, so the repair aims 5 ps beyond zero.
-    repair_timing -setup -setup_margin 5
+    # ps on the top, so the repair aims 5 ps beyond its margin.
+    repair_timing -setup -setup_margin [expr {$setup_aim + 5}]
     if {[llength $macro_clock_pins]} {
         set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
     }
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin $hold_aim
     if {[llength $macro_clock_pins]} {
         unset_clock_uncertainty -hold $macro_clock_pins
     }

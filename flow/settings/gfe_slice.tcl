@@ -110,3 +110,8 @@ set grt_hold_margin 5
 # DETAILED ROUTE
 set droute_setup_limit 20
 set droute_passes 30
+
+# ROUTED REPAIR
+# Setup and hold, in ps, under which the routed layout gets a round of
+# repair.
+set route_repair_margins {0 0}

@@ -135,3 +135,9 @@ set grt_hold_margin 5
 # 37 ps better than the global routes on them.
 set droute_setup_limit 80
 set droute_passes 30
+
+# ROUTED REPAIR
+# Setup and hold, in ps, under which the routed layout gets a round of
+# repair. The sign-off's extraction read the top's routed layout 9 ps worse
+# in setup and 12 ps worse in hold than the flow's.
+set route_repair_margins {10 12}
