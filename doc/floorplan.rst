@@ -359,9 +359,9 @@ and the slices it talks to share the trunk up to the arm's end. The tree
 builder makes each branch's tree. Each branch then gets whole delay stages
 (BUFx4) at its root until its registers' mean arrival at SS is within half a
 stage of the slices' registers, which is the taps' arrival plus the midpoint
-of the slice view's insertion delay (213.5 ps at SS). These arrivals are the
+of the slice view's insertion delay (225.0 ps at SS). These arrivals are the
 clock tree stage's estimates, with clock wires at M5's resistance; on the
-routed top the mean register arrival is 555 ps at SS and 362 ps at FF.
+routed top the mean register arrival is 548.7 ps at SS and 356.5 ps at FF.
 Because the trunk is
 common to both sides, only the tap, the branch's stages and its tree differ,
 and they scale alike between corners.

@@ -10,7 +10,9 @@ Clocks and resets
 
 - ``clk`` enters at the middle of the west edge. Port delays are counted from
   the mean clock arrival at the port registers, so the chip's budgets must be
-  met against that arrival, not against the pin.
+  met against that arrival, not against the pin. The block's own insertion
+  delay, from the pin to the mean register, is 548.7 ps at SS and 356.5 ps at
+  FF on the routed top; every port register lies within 30 ps of that mean.
 - ``ring_clk`` is asynchronous to ``clk``. The ring ports have 2 ns budgets
   on ``ring_clk``.
 - ``rst_n`` and ``ring_rst_n`` may be asserted at any time. Both are
@@ -43,4 +45,10 @@ Hand-off
 
 Each revision is handed over as GDS, LEF, Liberty at the slow and fast
 corners, the netlist, SPEF and the SDC of each mode, with the pin order file
-and the run records. ``make views`` builds them.
+and the run records. ``make final`` builds each level's GDS
+(``build/<level>/<level>.gds``), final netlist (``8_final.v``), SPEF
+(``7_route.spef``) and SDC (``7_route.sdc``), and ``make views`` the slice's
+LEF and Liberty at the slow, fast and typical corners. The top's own LEF and
+Liberty are not built yet.
+
+The top's outline is 832.68 x 416.34 um.

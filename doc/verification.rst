@@ -207,8 +207,8 @@ among all standard cells of the placed level, taps, fill and decaps left
 out, and fails above 25%. ``tests/cases/gfe_slice_slvt_third.tcl`` swaps
 every third cell that has an SLVT twin, which gives the slice 39.4%, and is
 run as ``GFE_EDIT=tests/cases/gfe_slice_slvt_third.tcl make check-floorplan``.
-The placed slice has 8.9% (6,273 of 70,411 cells) and the top 2.7% (2,633 of
-98,978, slices not counted), at commit 6645464.
+The placed slice has 8.9% (6,273 of 70,408 cells) and the top 2.7% (2,678 of
+98,452, slices not counted), at commit 521107f.
 
 Port-register clocks
 --------------------
@@ -230,13 +230,17 @@ the slice it fails at both corners (+93.9 ps at SS, +48.5 ps at FF).
      - port registers
      - farthest from the mean, SS / FF
    * - slice
-     - 224.6 / 129.1 ps
+     - 240.6 / 137.4 ps
      - 3,854
-     - +8.0 / +9.3 ps
+     - +7.9 / +6.7 ps
    * - top
-     - 555.1 / 362.1 ps
-     - 4,137
-     - -27.2 / -17.2 ps
+     - 557.2 / 364.8 ps
+     - 3,113
+     - -30.2 / -18.6 ps
+
+The figures are from the layouts of commit f6c39c0. There the top fails at
+SS by 0.2 ps on one register of ``clu0_data`` (it passed at -29.7 ps on the
+layout of commit 521107f); the miss is in ``signoff/pending``.
 
 Flat timing
 -----------
@@ -250,10 +254,14 @@ slices' included, where the top's own run counts the top's registers alone.
 ``FLAT_SDC=tests/cases/flat_setup_short.sdc`` adds 300 ps of setup
 uncertainty and fails at -306.3 ps.
 
-At commit 6645464 the check fails: -6.3 ps of setup at SS on the L2 return
-data of row 0 (input port to the return skid), and -8.3 ps of hold at FF on
-``scan_out[5]`` and about 1 ps on some ``clu5_data`` outputs. Hold at SS is
-+23.0 ps. These misses are in ``signoff/pending``.
+At commit 6645464 the check failed: -6.3 ps of setup at SS on the L2 return
+data of row 0 (input port to the return buffer), and -8.3 ps of hold at FF
+on ``scan_out[5]``. With the L2 return register of commit b9834af and the
+layouts of commit 521107f it passed: setup +9.1 ps at SS, hold +18.2 ps at
+SS and +1.9 ps at FF, over 122,506 registers. On the layouts of commit
+f6c39c0 it fails again at FF: setup +11.8 ps and hold +17.4 ps at SS, hold
+-4.8 ps at FF from the L2 channel 1 ports into index fetch. That miss is in
+``signoff/pending``.
 
 Free M7 tracks
 --------------
@@ -262,7 +270,7 @@ Free M7 tracks
 supply nets included, and fails on an M7 shape on or across a free track (at
 0.144 um plus multiples of 0.192 um). ``tests/cases/m7_on_free_track.def``
 has one wire on a free track and one across one, and fails on both. The
-routed top has 49,345 M7 shapes and none on the free tracks.
+routed top has 48,376 M7 shapes and none on the free tracks.
 
 Slot-update loop
 ----------------
@@ -271,7 +279,10 @@ Slot-update loop
 with the flow's extracted wires, of every path from the registers that make
 the lanes' miss bits (``held_lookup``, ``held_kind``, ``held_cross``) or from
 the slot base to a register of the slot assigner, and fails under the 60 ps
-that ECO A needs. The routed slice has +61.1 ps.
+that ECO A needs. The routed slice has had +61.1 ps (commit 9b2fa76), +58.0
+ps (commit 521107f, whose placement moved with the ``scan_en`` leaves) and
++65.9 ps (commit f6c39c0), so the margin moves by several ps from one
+placement to the next and is thin.
 ``SLOT_LOOP_EDIT=tests/cases/slot_loop_slow.tcl`` puts a buffer after every
 base bit and fails at +36.5 ps.
 

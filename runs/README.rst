@@ -130,6 +130,56 @@ decided something.
      - 85 tracks, none short at the end
      - 0
      - 78,979 cells, 832.68 x 416.34 um
+   * - r07 c
+     - gfe_slice
+     - GDS, sign-off
+     - LANES 4
+     - +19.6 (sign-off)
+     - 0
+     - +8.2 (FF, sign-off)
+     - none short of tracks
+     - 0
+     - SIGNOFF PASS, 74,824 placed cells
+   * - r07 d
+     - gfe_slice
+     - GDS, sign-off
+     - LANES 4
+     - +29.8 (sign-off)
+     - 0
+     - +6.9 (FF, sign-off)
+     - none short of tracks
+     - 0
+     - SIGNOFF FAIL (drop 1.17%), 74,481 placed cells
+   * - r09 c
+     - gfe_top
+     - GDS, sign-off
+     - LANES 4
+     - passed (func)
+     - 0
+     - -58 (shift, rst_n)
+     - none short at the end
+     - 0
+     - stopped; SE slew, equiv, DRC 38 of 706 windows
+   * - r09 d
+     - gfe_top
+     - GDS, sign-off but DRC
+     - LANES 4
+     - -5.8 (sign-off)
+     - -15
+     - -7.4 (FF, sign-off)
+     - none short at the end
+     - 0
+     - stopped; scan_en slew 91 pins
+   * - r09 e
+     - gfe_top
+     - GDS, sign-off but DRC
+     - LANES 4
+     - TOPWNS
+     - TOPTNS
+     - TOPHOLD
+     - none short at the end
+     - 0
+     - TOPVERDICT
 
 Records
 -------
@@ -149,3 +199,5 @@ Records
   sign-off runs.
 - ``r08_top_trunk_route.rst``: the top's clock trunk and branches, the wider
   west region, and the top routed to GDS.
+- ``r09_top_signoff.rst``: the top's sign-off runs and the fixes between
+  them.

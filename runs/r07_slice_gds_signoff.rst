@@ -36,41 +36,72 @@ Run b also has the spare cells beside the slot assigner and the registers
 that take listed block outputs held beside their pins (at the top only). It
 passed: ``SIGNOFF PASS gfe_slice: 27 passed``.
 
+Run c is the slice of commit 521107f, whose ``scan_en`` leaf buffers stand
+at the centres of their loads (see run r09), with the routed repair round
+in the flow (not needed here) and the GDS written without dates. It passed
+again.
+
+Run d is the slice of commit f6c39c0, whose placement repair now sees the
+``scan_en`` tree (its constant lifted). It passed every check but the
+static drop: 1.17% on VDD (8.2 mV) at a clock buffer beside the east
+connectivity memory, against the slice's 1% share. Its figures are the
+ones in ``runs/signoff.csv``.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - run a
      - run b
+     - run c
+     - run d
    * - setup slack at SS (sign-off)
      - passed (report overwritten by run b)
      - +26.5 ps
+     - +19.6 ps
+     - +29.8 ps
    * - hold slack at FF (sign-off)
      - passed (report overwritten by run b)
      - +4.2 ps
+     - +8.2 ps
+     - +6.9 ps
    * - setup / hold in the flow's extraction
      - +11.5 / +5.5 ps
      - +23.6 / +7.6 ps
+     - +14.5 / +8.1 ps
+     - +26.6 / +6.9 ps
    * - router violations, DRC markers judged
+     - 0, 0
+     - 0, 0
      - 0, 0
      - 0, 0
    * - static drop VDD / VSS
      - 1.29% / 1.25%
      - 0.77% (5.4 mV)
+     - 0.70% (4.9 mV)
+     - 1.17% (8.2 mV), VDD
    * - power at TT, workload
      - passed (report overwritten)
      - 132.3 mW (94.6 mW memories)
+     - 132.2 mW (94.6 mW memories)
+     - 132.5 mW
    * - clock latency / skew at SS
      - passed (report overwritten)
      - 223 ps / 26 ps
+     - 239 ps / 14 ps
+     - 232 ps / 26 ps
    * - placed cells (no fill or taps), utilization
      - not kept
      - 74,326, 66.0%
+     - 74,824, 66.0%
+     - 74,481, 66.0%
    * - mutants (all, control)
      - pass
      - 96.7%, 100%
+     - 96.7%, 100%
+     - 96.7%, 100%
 
-The sign-off figures of run b are in ``runs/signoff.csv`` (written by the
+The sign-off figures of run d are in ``runs/signoff.csv`` (written by the
 run with ``--record``). The memories' power is what their Liberty states
 plus the plan's figure for each, so power and drop are estimates; the DRC
 ran on 65 of the die's 323 windows, and 31,941 markers of rules that stock
