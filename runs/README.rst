@@ -174,12 +174,12 @@ decided something.
      - gfe_top
      - GDS, sign-off but DRC
      - LANES 4
-     - TOPWNS
-     - TOPTNS
-     - TOPHOLD
+     - -3.3 (sign-off)
+     - -25
+     - met (sign-off)
      - none short at the end
      - 0
-     - TOPVERDICT
+     - every check but DRC; slack, slew, rtl open
 
 Records
 -------
