@@ -112,10 +112,20 @@ the flow's extraction.
    FAIL  slack        setup/func/SS: -0.003292 ns, l2_ret0_data[150] to row[0].fetch.return_skid.in_data_q[150]$_DFF_P_/D;
                       13 of 58841 endpoints miss, by 0.02503 ns in all
    PASS  ir           VDD at the 792 points of power.sources; VSS at the 867 points of power.sources
+   PASS  exceptions, constrained, sdc, goals
+   FAIL  clocks       port_skew/func/SS/clk: 0.036357 ns (at most 0.0357), cluster_data[0][162]$_DFF_P_/CLK at 0.5505,
+                      mean 0.5868; 5 of 2994 port registers over
+   FAIL  levels       gfe_slice: no run of its own has judged this GDS
+   SIGNOFF FAIL gfe_top (not signed off): 22 passed; failed: rtl, slack, clocks, electrical, levels; open: equiv; not run: drc
 
 Hold now passes in both modes at every corner. The remaining setup miss is
 the L2 return data into its new input register, whose pins still carry the
 hold buffers of the port's check at FF. The slew misses are scan-enable
-pins of one row-bus hop, fewer and smaller than in run d. The slice's run
-of the same commit failed its static drop, so the top counted the slices'
-power from their Liberty views.
+pins of one row-bus hop, fewer and smaller than in run d. The port skew
+miss is the west end of the north strip's cluster port registers, 36 ps
+ahead of the mean at SS; the project's own window check reads the same
+register 30.2 ps ahead. The slice's run of the same commit failed its
+static drop, so the top counted the slices' power from their Liberty views
+(86.1 mW for the top's own cells) and the levels check has no passing slice
+run to lean on. The run took 77 minutes, most of it in the timing audits of
+the two modes at SS.

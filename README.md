@@ -27,7 +27,9 @@ This revision is not signed off. The slice passed the sign-off command whole
 on its previous placement (`SIGNOFF PASS gfe_slice`, run r07 c); its current
 placement fails only the static drop (1.17% against its 1% share, run r07
 d). The top is routed to GDS and has been through every sign-off check but
-DRC (run r09 e); its DRC, over four hours on this machine, has not been run
+DRC (run r09 e, `SIGNOFF FAIL`: setup -3.3 ps, port skew 0.7 ps over,
+scan-enable slew, the equivalence checks' rewired slice scan inputs and the
+slice's drop); its DRC, over four hours on this machine, has not been run
 to its end. Every figure below
 comes from the RTL of commit `b9834af` and the scripts of commit `f6c39c0`
 (a CI run on a clean clone rebuilds both levels to the same slack), unless
