@@ -61,13 +61,13 @@ synth: $(BUILD)/1_synth.v
 # again when their content changes, not their dates: its list of checksums
 # is written afresh on every call, under a name of its own since several
 # calls can run at once, and replaces the list only when it differs.
-FLOW_HELPERS = flow/scan.tcl flow/trunk.tcl flow/spares.tcl flow/pins.tcl flow/tracks_free_m7.tcl
+STAGE_SCRIPTS = flow/scan.tcl flow/trunk.tcl flow/spares.tcl flow/pins.tcl flow/tracks_free_m7.tcl
 
 define stage
 $(BUILD)/$(1).inputs: FORCE
 	@mkdir -p $(BUILD)
 	@new=$$@.$$$$$$$$; \
-	sha256sum flow/$(1).tcl flow/settings/$(LEVEL).tcl flow/libraries.tcl $(FLOW_HELPERS) > $$$$new; \
+	sha256sum flow/$(1).tcl flow/settings/$(LEVEL).tcl flow/libraries.tcl $(STAGE_SCRIPTS) > $$$$new; \
 	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 
 $(BUILD)/$(1).odb: $(2) $(BUILD)/$(1).inputs
