@@ -56,6 +56,12 @@ set grid_straps {
     {-layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
     {-layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 }
+# A row that ends at a memory's halo gets one more M5 pair just inside its
+# end where the nearest strap is further than this, in um: a clock buffer at
+# the row end beside the east connectivity memory, 4.9 um from the nearest
+# strap, dropped 1.17% of VDD on its own.
+set grid_edge_reach 2.0
+set grid_edge_strap {M5 0.12 0.072}
 set grid_connects {
     {-layers {M1 M2}}
     {-layers {M2 M5}}
