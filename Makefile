@@ -121,8 +121,9 @@ check-floorplan: flow/check_floorplan.tcl
 # EQUIVALENCE
 # The last netlist of the flow is proved against the RTL. From the scan stage
 # on, the chains drive scan_out, which the RTL ties low, so those outputs are
-# compared in neither design and scan_en is held at 0. At the top the chains
-# also pass through the slices, whose scan pins then leave the comparison.
+# compared in neither design and scan_en is held at 0. At the top the RTL
+# threads the chains through the slices and the top's own flops join after
+# the last slice, so every slice pin is compared.
 LAST_STAGE = $(firstword $(foreach stage,8_final 7_route 6_cts 5_place 4_scan 3_pdn 2_floorplan,$(if $(wildcard $(BUILD)/$(stage).odb),$(stage))) 1_synth)
 EQUIV_STAGE ?= $(LAST_STAGE)
 EQUIV_DIR ?= $(shell mkdir -p build && realpath build)/$(LEVEL)/equiv_$(EQUIV_STAGE)
@@ -131,10 +132,6 @@ EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$
 ifneq ($(filter 4_scan 5_place 6_cts 7_route 8_final,$(EQUIV_STAGE)),)
 EQUIV_REMOVE_PORTS = scan_out
 EQUIV_CONSTANTS = scan_en 0
-# The chains run through the slices, so the slices' scan inputs differ from
-# the RTL's and are left out. Their scan outputs stay as free box outputs,
-# since the top's stitched flops read them.
-EQUIV_BOX_PINS = $(if $(BLACKBOXES),gfe_slice scan_in)
 endif
 
 equiv: $(BUILD)/1_synth.v
@@ -155,12 +152,6 @@ equiv: $(BUILD)/1_synth.v
 	  $(call equiv_strip,$$stage,$$stage.new); \
 	  mv $$stage.new $$stage; \
 	done
-	@if [ -n "$(EQUIV_BOX_PINS)" ]; then \
-	  for file in $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/ref.v.boxes $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/in/stages/*.v; do \
-	    $(call equiv_strip_box,$$file,$$file.new) > /dev/null; \
-	    mv $$file.new $$file; \
-	  done; \
-	fi
 	@if [ -n "$(BLACKBOXES)" ]; then \
 	  for stage in $(EQUIV_DIR)/in/stages/*.v; do \
 	    cat $(EQUIV_DIR)/in/ref.v.boxes >> $$stage; \

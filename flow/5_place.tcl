@@ -124,13 +124,18 @@ if {[info exists spare_anchor]} {
 }
 
 # SCAN CHAINS
-# A chain without hardened blocks is cut from the flops in order of x, so
-# that each covers a band of equal count; it climbs the west half of its band
-# and returns down the east half, so both of its ends lie at the scan pins.
-# Where the chains pass through hardened blocks, each flop joins the leg
-# between two blocks (or a block and a scan pin) that passes nearest to it.
-# Every leg is swept in columns from its start and cut into one piece per
-# chain, so no hop crosses more than one leg's area.
+# Where the chains pass through no hardened block, the flops of a domain are
+# cut in order of x into one band of equal count per chain; each chain
+# climbs the west half of its band and returns down the east half, so both
+# of its ends lie on the same side. Where they pass through hardened blocks,
+# the RTL already threads them from the scan inputs through every block to
+# the scan outputs, and the level's own flops join at the end, between the
+# last block and the scan output, whose pins stand on the west edge. Those
+# flops are cut in order of y into one band of equal count per chain; each
+# chain runs east through the lower half of its band and back west through
+# the upper half, in columns of 10 um, so that it ends beside the scan pins
+# and no hop is long. The blocks' scan inputs then stay as the RTL drives
+# them, and the layout's netlist and the RTL agree on every block pin.
 set by_domain {}
 foreach inst [$block getInsts] {
     set property [odb::dbStringProperty_find $inst scan_clock]
@@ -143,65 +148,37 @@ dict for {domain flops} $by_domain {
     set chains [dict get $scan_chains $domain]
     set parts [llength $chains]
     set blocks [chain_blocks [lindex $chains 0]]
-    if {![llength $blocks]} {
-        set flops [lsort -integer -index 0 $flops]
+    if {[llength $blocks]} {
+        set last [lindex $blocks end]
+        set flops [lsort -integer -index 1 $flops]
         set count [llength $flops]
+        set west [$die xMin]
+        set east [$die xMax]
         for {set k 0} {$k < $parts} {incr k} {
             set band [lrange $flops [expr {$k * $count / $parts}] [expr {($k + 1) * $count / $parts - 1}]]
             set half [expr {[llength $band] / 2}]
-            set up [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
-            set down [lsort -integer -decreasing -index 1 [lrange $band $half end]]
-            set order [lmap flop [concat $up $down] { lindex $flop 2 }]
+            set lower [lrange $band 0 [expr {$half - 1}]]
+            set upper [lrange $band $half end]
+            set out [column_sweep $lower [list $west [lindex $band 0 1]] [expr {10 * $micron}]]
+            set back [column_sweep $upper [list $east [lindex $band end 1]] [expr {10 * $micron}]]
             set bit [lindex $chains $k]
-            stitch_segment $order [[$block findBTerm "scan_in\[$bit\]"] getNet] [$block findBTerm "scan_out\[$bit\]"]
-            puts "chain $bit on $domain: [llength $order] flops"
+            set order [concat $out $back]
+            stitch_segment $order [[$last findITerm "scan_out\[$bit\]"] getNet] [$block findBTerm "scan_out\[$bit\]"]
+            puts "chain $bit on $domain: [llength $order] flops after [llength $blocks] blocks"
         }
         continue
     }
-
-    set bit [lindex $chains 0]
-    set points [list [pin_point [$block findBTerm "scan_in\[$bit\]"]]]
-    foreach inst $blocks {
-        lappend points [pin_point [$inst findITerm "scan_in\[$bit\]"]] [pin_point [$inst findITerm "scan_out\[$bit\]"]]
-    }
-    lappend points [pin_point [$block findBTerm "scan_out\[$bit\]"]]
-    set legs [lrepeat [expr {[llength $blocks] + 1}] {}]
-    foreach flop $flops {
-        set best 0
-        set nearest 1e18
-        for {set leg 0} {$leg <= [llength $blocks]} {incr leg} {
-            set distance [segment_distance [lrange $flop 0 1] [lindex $points [expr {2 * $leg}]] [lindex $points [expr {2 * $leg + 1}]]]
-            if {$distance < $nearest} {
-                set nearest $distance
-                set best $leg
-            }
-        }
-        lset legs $best [concat [lindex $legs $best] [list $flop]]
-    }
-    set lengths [lrepeat $parts 0]
-    for {set leg 0} {$leg <= [llength $blocks]} {incr leg} {
-        set sweep [column_sweep [lindex $legs $leg] [lindex $points [expr {2 * $leg}]] [expr {10 * $micron}]]
-        set count [llength $sweep]
-        for {set k 0} {$k < $parts} {incr k} {
-            set bit [lindex $chains $k]
-            set piece [lrange $sweep [expr {$k * $count / $parts}] [expr {($k + 1) * $count / $parts - 1}]]
-            if {$leg == 0} {
-                set source [[$block findBTerm "scan_in\[$bit\]"] getNet]
-            } else {
-                set source [[[lindex $blocks [expr {$leg - 1}]] findITerm "scan_out\[$bit\]"] getNet]
-            }
-            if {$leg < [llength $blocks]} {
-                set sink [[lindex $blocks $leg] findITerm "scan_in\[$bit\]"]
-            } else {
-                set sink [$block findBTerm "scan_out\[$bit\]"]
-            }
-            stitch_segment $piece $source $sink
-            lset lengths $k [expr {[lindex $lengths $k] + [llength $piece]}]
-        }
-        puts "leg $leg on $domain: $count flops"
-    }
-    foreach bit $chains length $lengths {
-        puts "chain $bit on $domain: $length flops and [llength $blocks] blocks"
+    set flops [lsort -integer -index 0 $flops]
+    set count [llength $flops]
+    for {set k 0} {$k < $parts} {incr k} {
+        set band [lrange $flops [expr {$k * $count / $parts}] [expr {($k + 1) * $count / $parts - 1}]]
+        set half [expr {[llength $band] / 2}]
+        set up [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
+        set down [lsort -integer -decreasing -index 1 [lrange $band $half end]]
+        set order [lmap flop [concat $up $down] { lindex $flop 2 }]
+        set bit [lindex $chains $k]
+        stitch_segment $order [[$block findBTerm "scan_in\[$bit\]"] getNet] [$block findBTerm "scan_out\[$bit\]"]
+        puts "chain $bit on $domain: [llength $order] flops"
     }
 }
 
@@ -253,12 +230,8 @@ foreach port [get_ports {scan_in* scan_out*}] {
 puts "scan port buffers: $scan_port_buffers"
 
 # REPAIR AND LEGALIZATION
-# The constraints hold scan_en constant, and the repair leaves a constant
-# net's slew alone, so its tree is repaired with the constant lifted.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+repair_design_with_scan
 repair_timing -setup
 detailed_placement
 optimize_mirroring

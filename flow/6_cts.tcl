@@ -133,7 +133,7 @@ report_tns -min
 # REPAIR
 # Hold repair takes an extra margin at the memories' pins, whose models are
 # typical only and whose clock is hung on the tree by hand.
-repair_design
+repair_design_with_scan
 repair_timing -setup -setup_margin $cts_setup_margin
 set macro_clock_pin_names [lmap term $macro_clock_pins { string cat [[$term getInst] getName] / [[$term getMTerm] getName] }]
 if {[llength $macro_clock_pin_names]} {

@@ -33,7 +33,7 @@ report_tns -min
 # REPAIR ON GLOBAL ROUTES
 # The memories keep their extra hold margin, as after the tree.
 global_route -start_incremental
-repair_design
+repair_design_with_scan
 repair_timing -setup -setup_margin $grt_setup_margin
 # A level without memories (the top) has no such margin.
 set macro_clock_pins {}

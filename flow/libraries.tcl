@@ -73,3 +73,20 @@ foreach vt {R L SL} {
     lappend typical_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_TT_nldm_220123.lib
 }
 lappend typical_libs {*}$macro_typical_libs
+
+# DESIGN REPAIR
+# The constraints hold scan_en constant, and the repair leaves a constant
+# net's slew alone and may size its buffers down, so every repair of slew
+# and load runs with the constant lifted. The margin, in percent of the
+# Liberty limit, covers the step from estimated to extracted wires.
+set repair_slew_margin 10
+proc repair_design_with_scan {} {
+    set scan_en [get_ports -quiet scan_en]
+    if {[llength $scan_en]} {
+        unset_case_analysis $scan_en
+    }
+    repair_design -slew_margin $::repair_slew_margin
+    if {[llength $scan_en]} {
+        set_case_analysis 0 $scan_en
+    }
+}

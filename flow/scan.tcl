@@ -85,18 +85,6 @@ proc pin_point {term} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Distance from a point to the straight line between two others.
-proc segment_distance {point from to} {
-    lassign $point px py
-    lassign $from ax ay
-    lassign $to bx by
-    set dx [expr {double($bx - $ax)}]
-    set dy [expr {double($by - $ay)}]
-    set length [expr {$dx * $dx + $dy * $dy}]
-    set t [expr {$length > 0 ? max(0.0, min(1.0, (($px - $ax) * $dx + ($py - $ay) * $dy) / $length)) : 0.0}]
-    expr {hypot($px - $ax - $t * $dx, $py - $ay - $t * $dy)}
-}
-
 # Orders flops {x y inst} in columns of the given width, swept along x from
 # a start point and alternating up and down.
 proc column_sweep {flops start column} {
