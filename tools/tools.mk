@@ -47,8 +47,4 @@ define equiv_strip
 tclsh tools/eqcheck/strip_ports.tcl $(1) $(2) $(EQUIV_REMOVE_PORTS)
 endef
 
-define equiv_strip_box
-tclsh tools/eqcheck/strip_box_pins.tcl $(1) $(2) $(EQUIV_BOX_PINS)
-endef
-
 EQUIV_RUN = eqcheck --config job.yaml
