@@ -61,7 +61,7 @@ synth: $(BUILD)/1_synth.v
 # again when their content changes, not their dates: its list of checksums
 # is written afresh on every call, under a name of its own since several
 # calls can run at once, and replaces the list only when it differs.
-STAGE_SCRIPTS = flow/scan.tcl flow/trunk.tcl flow/spares.tcl flow/pins.tcl flow/tracks_free_m7.tcl
+STAGE_SCRIPTS = flow/scan.tcl flow/trunk.tcl flow/balance.tcl flow/spares.tcl flow/pins.tcl flow/tracks_free_m7.tcl
 
 define stage
 $(BUILD)/$(1).inputs: FORCE

@@ -121,7 +121,7 @@ report_clock_skew -scenes fast
 report_clock_skew -hold -scenes fast
 report_clock_latency -scenes slow
 foreach corner {slow fast} {
-    puts "mean register clock arrival at $corner: [format %.1f [mean_clock_arrival clk $corner]] ps"
+    puts "mean register clock arrival at $corner: [format %.1f [mean_register_arrival clk $corner]] ps"
 }
 report_checks -path_delay max -scenes slow -format end -group_path_count 5
 report_checks -path_delay min -scenes fast -format end -group_path_count 5
@@ -151,7 +151,7 @@ estimate_parasitics -placement
 report_clock_skew -scenes slow
 report_clock_skew -hold -scenes fast
 foreach corner {slow fast} {
-    puts "mean register clock arrival at $corner: [format %.1f [mean_clock_arrival clk $corner]] ps"
+    puts "mean register clock arrival at $corner: [format %.1f [mean_register_arrival clk $corner]] ps"
 }
 report_checks -path_delay max -scenes slow -format end -group_path_count 10
 report_checks -path_delay max -scenes slow -fields {slew cap fanout}

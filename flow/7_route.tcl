@@ -31,8 +31,14 @@ report_tns -max
 report_tns -min
 
 # REPAIR ON GLOBAL ROUTES
-# The memories keep their extra hold margin, as after the tree.
+# The memories keep their extra hold margin, as after the tree. A level with
+# its own clock trunk first balances the trunk's branches again on the
+# global routes.
 global_route -start_incremental
+if {[info exists clock_trunk]} {
+    source flow/balance.tcl
+    trunk_balance -global_routing
+}
 repair_design_with_scan
 repair_timing -setup -setup_margin $grt_setup_margin
 # A level without memories (the top) has no such margin.
@@ -99,7 +105,7 @@ read_spef $build/7_route.spef
 report_clock_skew -scenes slow
 report_clock_skew -hold -scenes fast
 foreach corner {slow fast} {
-    puts "mean register clock arrival at $corner: [format %.1f [mean_clock_arrival clk $corner]] ps"
+    puts "mean register clock arrival at $corner: [format %.1f [mean_register_arrival clk $corner]] ps"
 }
 report_checks -path_delay max -scenes slow -format end -group_path_count 10
 report_checks -path_delay max -scenes slow -fields {slew cap fanout}

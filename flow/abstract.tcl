@@ -29,3 +29,14 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $build/${d
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/$design.lef
 }
+
+# The block's insertion delay at this corner, the mean clock arrival at its
+# own registers, for the top's clock trunk to balance against: one line for
+# each slew at the clock pin, in ps, since the top's trunk gives it 20 to
+# 45 ps where the view's constraints give none.
+set channel [open $build/${design}_$corner.insertion w]
+foreach slew {0 10 20 40 80} {
+    set_input_transition $slew [get_ports clk]
+    puts $channel [format "%d %.1f" $slew [mean_register_arrival clk]]
+}
+close $channel

@@ -90,3 +90,40 @@ proc repair_design_with_scan {} {
         set_case_analysis 0 $scan_en
     }
 }
+
+# CLOCK ARRIVAL
+# Mean of the early and late rising arrival of a clock at a pin, in ps, at
+# one scene or at the only corner loaded; empty where the clock arrives not.
+proc clock_arrival {pin clock {scene ""}} {
+    set command [list report_arrival -digits 6 $pin]
+    if {$scene ne ""} {
+        set command [list report_arrival -scene $scene -digits 6 $pin]
+    }
+    with_output_to_variable text $command
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.e\]+):(\[-0-9.e\]+)" $text -> early late]} {
+        return ""
+    }
+    expr {($early + $late) / 2}
+}
+
+# INSERTION DELAY
+# Mean clock arrival, in ps, at the clock pins of the level's own registers
+# on one clock (hardened blocks and memories left out), at one scene, or at
+# the only corner loaded where none is given.
+proc mean_register_arrival {clock {scene ""}} {
+    set block [ord::get_db_block]
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock]] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        set at [clock_arrival $pin $clock $scene]
+        if {$at eq ""} continue
+        set sum [expr {$sum + $at}]
+        incr count
+    }
+    if {!$count} {
+        error "no register of clock $clock has an arrival"
+    }
+    expr {$sum / $count}
+}

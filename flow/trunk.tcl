@@ -5,13 +5,16 @@
 # face each other across the channel. The top's own registers hang on
 # branches that start beside the taps, whose trees the tree builder makes,
 # each delayed by whole buffer stages until its registers' mean arrival meets
-# the slices' registers: the taps' arrival plus the insertion delay that the
-# slice's view gives.
+# the slices' registers: the taps' arrival plus the slice's mean insertion
+# delay, which its views' run records.
 #
 # Settings: clock_trunk {name x y driver ...}, where the driver is the clock
 # port or another trunk buffer; trunk_taps {tap {slice instance ...} ...};
 # trunk_regions {west edge, south strip's top, north strip's bottom, middle};
 # trunk_buffer, trunk_delay_buffer.
+
+source flow/pins.tcl
+source flow/balance.tcl
 
 proc trunk_dbu {um} {
     expr {round($um * [[ord::get_db_block] getDefUnits])}
@@ -36,33 +39,6 @@ proc trunk_place_buffer {name master x y input_net} {
     [$inst findITerm A] connect $input_net
     [$inst findITerm Y] connect [trunk_net ${name}_out]
     return $inst
-}
-
-# Latest rising arrival at a pin, in ps, at one scene.
-proc trunk_arrival {pin scene} {
-    with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
-    if {![regexp {\(clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
-        error "no rising clk arrival at $pin in $scene"
-    }
-    expr {($early + $late) / 2}
-}
-
-# Midpoint of the fastest and slowest register behind a block's clock pin,
-# at the first slew of its view's clock tree arcs.
-proc trunk_view_insertion {lib} {
-    set channel [open $lib]
-    set text [read $channel]
-    close $channel
-    set found {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-        # The arc's first value follows its table's opening brace.
-        set pattern "timing_type : $kind;\\s*cell_rise\\(\[^)\]*\\)\\s*.\\s*values\\(\"(\[-0-9.e\]+)"
-        if {![regexp $pattern $text -> value]} {
-            error "$lib has no $kind arc"
-        }
-        lappend found $value
-    }
-    expr {([lindex $found 0] + [lindex $found 1]) / 2}
 }
 
 set block [ord::get_db_block]
@@ -112,6 +88,24 @@ if {$tapped != [llength $slice_pins]} {
 # tap's own input, so that a branch and the slices it talks to share the
 # trunk up to there and only the last stages differ.
 lassign $trunk_regions west_edge south_edge north_edge centre_y
+# Port registers, as placement holds them beside their pins, take branches
+# of their own in each region, so that their mean arrival is balanced as a
+# whole and not only as part of the strip's row-bus registers: in one
+# layout the north strip's cluster port registers came 55 ps before the
+# rest of their branch.
+set port_register_insts {}
+if {[info exists port_registers]} {
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![llength [lmap pattern $port_registers { expr {[string match $pattern $name] ? 1 : [continue]} }]]} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+        foreach inst [pin_registers $net $direction] {
+            dict set port_register_insts $inst 1
+        }
+    }
+}
 set tap_x {}
 dict for {tap slices} $trunk_taps {
     lassign [[$block findInst $tap] getLocation] x y
@@ -140,6 +134,9 @@ foreach term $register_pins {
         set zone south
     } else {
         set zone middle
+    }
+    if {[dict exists $port_register_insts [$term getInst]]} {
+        append zone _ports
     }
     dict lappend branch_pins "${nearest}_$zone" $term
 }
@@ -179,74 +176,54 @@ clock_tree_synthesis -clk_nets [concat $branch_nets [list [$ring_net getName]]] 
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
     -apply_ndr none {*}$tree_options
 
+# FAST ZONES
+# A zone far from its tap (the west region, 90 um and more from tap 0 and
+# with the most registers) has the deepest tree, which came 30 ps after the
+# slices' registers with no delay stage to take out. Its tree's buffers and
+# root take the SLVT flavour of the same cell, which is the same size, and
+# the balance below then adds stages as for any other branch.
+set fast_buffers 0
+if {[info exists trunk_fast_zones]} {
+    foreach branch [dict keys $branch_roots] {
+        if {![regexp {^trunk_tap[0-9]+_(.*)$} $branch -> zone] || $zone ni $trunk_fast_zones} continue
+        set front [list [[$block findInst [dict get $branch_roots $branch]] findITerm Y]]
+        set front [list [[lindex $front 0] getInst]]
+        while {[llength $front]} {
+            set next {}
+            foreach inst $front {
+                set master [[$inst getMaster] getName]
+                if {[regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL fast]} {
+                    $inst swapMaster [[ord::get_db] findMaster $fast]
+                    incr fast_buffers
+                }
+                set net [[$inst findITerm Y] getNet]
+                if {$net eq "NULL"} continue
+                foreach term [$net getITerms] {
+                    if {![$term isInputSignal]} continue
+                    set load [$term getInst]
+                    if {[regexp {^(BUF|INV|CKINV)} [[$load getMaster] getName]]} {
+                        lappend next $load
+                    }
+                }
+            }
+            set front $next
+        }
+    }
+    puts "trunk: $fast_buffers tree buffers of the fast zones made SLVT"
+}
+
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # BALANCE
-# Each branch takes delay stages at its root's input until its registers'
-# mean arrival at the slow corner is within half a stage of the slices'
-# registers: the mean arrival at their clock pins and the midpoint of the
-# insertion delay that the slice's view gives. The mean is taken over every
-# register of the branch.
-set insertion [trunk_view_insertion [lindex $macro_slow_libs 0]]
-set slice_pin_names [lmap term $slice_pins { string cat [[$term getInst] getName] / clk }]
-proc trunk_mean_arrival {pins scene} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [trunk_arrival $pin $scene]}]
-    }
-    expr {$sum / [llength $pins]}
-}
-set target [expr {[trunk_mean_arrival [get_pins $slice_pin_names] slow] + $insertion}]
-set branch_register_pins {}
-dict for {branch terms} $branch_pins {
-    dict set branch_register_pins $branch [get_pins [lmap term $terms { string cat [[$term getInst] getName] / [[$term getMTerm] getName] }]]
-}
-# A stage's delay is taken as about 20 ps until a branch has measured its
-# own, so that a branch within 10 ps of the aim takes none.
-set trunk_stage_guess 20.0
-set stages {}
-set last {}
-set stage_delay {}
-foreach branch [dict keys $branch_roots] {
-    dict set stages $branch 0
-    dict set stage_delay $branch $trunk_stage_guess
-}
-for {set round 0} {$round <= 40} {incr round} {
-    set added 0
-    foreach branch [dict keys $branch_roots] {
-        set mean [trunk_mean_arrival [dict get $branch_register_pins $branch] slow]
-        if {[dict exists $last $branch]} {
-            set gained [expr {$mean - [dict get $last $branch]}]
-            if {$gained > 0} {
-                dict set stage_delay $branch $gained
-            }
-        }
-        dict set last $branch $mean
-        set short [expr {$target - $mean}]
-        set half [expr {[dict get $stage_delay $branch] / 2}]
-        if {$short <= $half} continue
-        if {$round == 40} {
-            error "branch $branch is still [format %.1f $short] ps early after 40 delay stages"
-        }
-        set root [dict get $branch_roots $branch]
-        insert_buffer -buffer_cell $trunk_delay_buffer -load_pins [get_pins $root/A] \
-            -buffer_name ${root}_delay -net_name ${root}_delay
-        [[[$block findInst $root] findITerm A] getNet] setSigType CLOCK
-        dict incr stages $branch
-        incr added
-    }
-    if {!$added} break
-    estimate_parasitics -placement
-}
-foreach branch [dict keys $branch_roots] {
-    puts [format "trunk: branch %s at %.1f ps against %.1f ps (slice pins + %.1f), %d delay stages of %.1f ps" \
-              $branch [dict get $last $branch] $target $insertion [dict get $stages $branch] [dict get $stage_delay $branch]]
-}
+# On the placement's estimate of the wires; the routing stage balances the
+# branches again on the global routes.
+trunk_balance -placement
 detailed_placement
 
+set slice_pin_names [lmap term $slice_pins { string cat [[$term getInst] getName] / clk }]
 foreach scene {slow fast} {
     set pins {}
     foreach pin $slice_pin_names {

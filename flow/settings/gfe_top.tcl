@@ -95,6 +95,10 @@ set cts_cluster_diameter 25
 # SS, nearly all of it the cell's own delay, and every register of the top
 # and the slices sits behind eight of them.
 set trunk_buffer BUFx12_ASAP7_75t_SL
+# Zones whose register trees take SLVT buffers: the west region lies 90 um
+# and more from its tap, and its trees came 30 ps after the slices'
+# registers in LVT.
+set trunk_fast_zones {west_north west_south west_north_ports west_south_ports}
 set trunk_delay_buffer BUFx4_ASAP7_75t_L
 set clock_trunk {
     trunk_root     10.0    208.23 clk

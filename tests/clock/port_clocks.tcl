@@ -33,14 +33,6 @@ read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 read_spef $build/7_route.spef
 
-proc arrival {pin} {
-    with_output_to_variable text [list report_arrival -digits 3 $pin]
-    if {![regexp {\(clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
-        return ""
-    }
-    expr {($early + $late) / 2}
-}
-
 # Registers within three logic gates of a net, buffers and inverters (the
 # port buffers and hold buffers among them) not counted.
 proc port_registers {net direction} {
@@ -81,7 +73,7 @@ proc port_registers {net direction} {
 }
 
 set block [ord::get_db_block]
-set mean [mean_clock_arrival clk]
+set mean [mean_register_arrival clk]
 puts [format "portclock %s: mean register clock arrival (insertion delay) %.1f ps" $corner $mean]
 
 set checked 0
@@ -98,7 +90,7 @@ foreach bterm [$block getBTerms] {
     foreach inst [port_registers $net $direction] {
         set pin [get_pins -quiet [$inst getName]/CLK]
         if {![llength $pin]} continue
-        set at [arrival $pin]
+        set at [clock_arrival $pin clk]
         if {$at eq ""} continue
         incr checked
         set off [expr {$at - $mean}]
