@@ -6,6 +6,9 @@ set macro_slow_libs [list build/gfe_slice/gfe_slice_slow.lib]
 set macro_fast_libs [list build/gfe_slice/gfe_slice_fast.lib]
 set macro_typical_libs [list build/gfe_slice/gfe_slice_typical.lib]
 set macro_gds [list build/gfe_slice/gfe_slice.gds]
+# The hand-off views' constraints: the functional ones without the port
+# drivers, the scan enable's case and the derates, which the chip supplies.
+set sdc_view constraints/gfe_top_boundary.sdc
 
 # FLOORPLAN
 # 2:1 outline from the slice, the strips, the channels and the end regions.
