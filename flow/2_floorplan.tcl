@@ -12,7 +12,7 @@ foreach lib $slow_libs {
 }
 read_verilog $build/1_synth.v
 link_design $design
-read_sdc $sdc_func
+read_flow_constraints
 
 # DIE, ROWS AND TRACKS
 initialize_floorplan -die_area $die_area -core_area $core_area -site $site

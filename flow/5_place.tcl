@@ -8,7 +8,7 @@ read_db $build/4_scan.odb
 foreach lib $slow_libs {
     read_liberty $lib
 }
-read_sdc $sdc_func
+read_flow_constraints
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*}
@@ -130,12 +130,15 @@ if {[info exists spare_anchor]} {
 # of its ends lie on the same side. Where they pass through hardened blocks,
 # the RTL already threads them from the scan inputs through every block to
 # the scan outputs, and the level's own flops join at the end, between the
-# last block and the scan output, whose pins stand on the west edge. Those
-# flops are cut in order of y into one band of equal count per chain; each
-# chain runs east through the lower half of its band and back west through
-# the upper half, in columns of 10 um, so that it ends beside the scan pins
-# and no hop is long. The blocks' scan inputs then stay as the RTL drives
-# them, and the layout's netlist and the RTL agree on every block pin.
+# last block and the scan output, whose pins stand on the west edge. The
+# flops are sorted into columns of 10 um, and each column is cut by y into
+# one piece per chain, so that every chain keeps its own height in every
+# column: the lower half of its piece on the way east, column by column,
+# and the upper half on the way back west. A chain then never hops further
+# than from one occupied column to the next (a row-bus hop to the next, 189
+# um, in the strips), and ends beside the scan pins. The blocks' scan inputs
+# stay as the RTL drives them, and the layout's netlist and the RTL agree on
+# every block pin.
 set by_domain {}
 foreach inst [$block getInsts] {
     set property [odb::dbStringProperty_find $inst scan_clock]
@@ -150,19 +153,34 @@ dict for {domain flops} $by_domain {
     set blocks [chain_blocks [lindex $chains 0]]
     if {[llength $blocks]} {
         set last [lindex $blocks end]
-        set flops [lsort -integer -index 1 $flops]
-        set count [llength $flops]
-        set west [$die xMin]
-        set east [$die xMax]
+        set columns {}
+        foreach flop $flops {
+            dict lappend columns [expr {[lindex $flop 0] / (10 * $micron)}] $flop
+        }
+        set keys [lsort -integer [dict keys $columns]]
         for {set k 0} {$k < $parts} {incr k} {
-            set band [lrange $flops [expr {$k * $count / $parts}] [expr {($k + 1) * $count / $parts - 1}]]
-            set half [expr {[llength $band] / 2}]
-            set lower [lrange $band 0 [expr {$half - 1}]]
-            set upper [lrange $band $half end]
-            set out [column_sweep $lower [list $west [lindex $band 0 1]] [expr {10 * $micron}]]
-            set back [column_sweep $upper [list $east [lindex $band end 1]] [expr {10 * $micron}]]
-            set bit [lindex $chains $k]
+            set out {}
+            set back {}
+            set turn 0
+            foreach key $keys {
+                set column [lsort -integer -index 1 [dict get $columns $key]]
+                set count [llength $column]
+                set piece [lrange $column [expr {$k * $count / $parts}] [expr {($k + 1) * $count / $parts - 1}]]
+                if {![llength $piece]} continue
+                set half [expr {([llength $piece] + 1) / 2}]
+                set lower [lrange $piece 0 [expr {$half - 1}]]
+                set upper [lrange $piece $half end]
+                # Alternate up and down from column to column.
+                if {$turn % 2} {
+                    set lower [lreverse $lower]
+                    set upper [lreverse $upper]
+                }
+                incr turn
+                lappend out {*}[lmap flop $lower { lindex $flop 2 }]
+                set back [concat [lmap flop $upper { lindex $flop 2 }] $back]
+            }
             set order [concat $out $back]
+            set bit [lindex $chains $k]
             stitch_segment $order [[$last findITerm "scan_out\[$bit\]"] getNet] [$block findBTerm "scan_out\[$bit\]"]
             puts "chain $bit on $domain: [llength $order] flops after [llength $blocks] blocks"
         }

@@ -11,7 +11,7 @@ foreach lib $fast_libs {
     read_liberty -corner fast $lib
 }
 read_db $build/5_place.odb
-read_sdc $sdc_func
+read_flow_constraints
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -111,7 +111,7 @@ if {[info exists clock_trunk]} {
     # Port budgets count from the mean arrival at the registers, which exists
     # only now, so the constraints are read again.
     set ::clock_tree_built 1
-    read_sdc $sdc_func
+    read_flow_constraints
     estimate_parasitics -placement
 }
 

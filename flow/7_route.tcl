@@ -11,7 +11,7 @@ foreach lib $fast_libs {
 }
 read_db $build/6_cts.odb
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_flow_constraints
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers

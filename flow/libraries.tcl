@@ -127,3 +127,30 @@ proc mean_register_arrival {clock {scene ""}} {
     }
     expr {$sum / $count}
 }
+
+# CONSTRAINTS OF THE FLOW
+# The level's functional constraints, and the flow's own reserves: each
+# entry of path_reserves {from-patterns to-patterns ps} bounds the paths
+# from those registers to those registers at one period less the reserve,
+# so that repair keeps that much slack on them for a planned change. Sign-off
+# reads the functional constraints alone.
+proc read_flow_constraints {} {
+    global sdc_func path_reserves
+    read_sdc $sdc_func
+    if {![info exists path_reserves]} return
+    set period [get_property [get_clocks clk] period]
+    foreach {from to reserve} $path_reserves {
+        set sources [get_cells -quiet $from]
+        set sinks {}
+        foreach cell [get_cells -quiet $to] {
+            if {[get_property $cell is_sequential]} {
+                lappend sinks $cell
+            }
+        }
+        if {![llength $sources] || ![llength $sinks]} {
+            error "path reserve: no register matches $from or $to"
+        }
+        set_max_delay [expr {$period - $reserve}] -from $sources -to $sinks
+        puts [format "path reserve: %d to %d registers bounded at %.1f ps" [llength $sources] [llength $sinks] [expr {$period - $reserve}]]
+    }
+}

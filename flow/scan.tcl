@@ -84,33 +84,3 @@ proc pin_point {term} {
     set box [$term getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-
-# Orders flops {x y inst} in columns of the given width, swept along x from
-# a start point and alternating up and down.
-proc column_sweep {flops start column} {
-    if {![llength $flops]} {
-        return {}
-    }
-    lassign $start sx sy
-    set mean_x 0.0
-    set mean_y 0.0
-    foreach flop $flops {
-        set mean_x [expr {$mean_x + [lindex $flop 0]}]
-        set mean_y [expr {$mean_y + [lindex $flop 1]}]
-    }
-    set mean_x [expr {$mean_x / [llength $flops]}]
-    set mean_y [expr {$mean_y / [llength $flops]}]
-    set order [expr {$mean_x >= $sx ? "-increasing" : "-decreasing"}]
-    set columns {}
-    foreach flop $flops {
-        dict lappend columns [expr {[lindex $flop 0] / $column}] $flop
-    }
-    set up [expr {$sy <= $mean_y}]
-    set sweep {}
-    foreach key [lsort -integer $order [dict keys $columns]] {
-        set sorted [lsort -integer [expr {$up ? "-increasing" : "-decreasing"}] -index 1 [dict get $columns $key]]
-        lappend sweep {*}[lmap flop $sorted { lindex $flop 2 }]
-        set up [expr {!$up}]
-    }
-    return $sweep
-}

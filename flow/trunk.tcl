@@ -213,7 +213,7 @@ if {[info exists trunk_fast_zones]} {
 }
 
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_flow_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -85,6 +85,15 @@ set block_registers {}
 set block_output_registers {}
 # Spare cells beside the slot assigner, where ECO A changes the slot loop.
 set spare_anchor {u_resolve.u_slots.*}
+# ECO A lengthens the slot assigner's one-cycle loop and needs 60 ps of it
+# at sign-off conditions. Left to the repair, the loop kept 56.7 to 65.9 ps
+# over four placements, so the flow reserves 65 ps on it: from the registers
+# of the lanes' miss bits and the slot base to the assigner's registers.
+set path_reserves {
+    {u_resolve.u_slots.held_lookup* u_resolve.u_slots.held_kind* u_resolve.u_slots.held_cross* u_resolve.u_slots.base*}
+    {u_resolve.u_slots.*}
+    65
+}
 # Scan chains by clock port: the scan_in and scan_out bits of each chain.
 set scan_chains {clk {0 1 2 3 4 5 6 7}}
 set scan_exclude {}
