@@ -241,19 +241,22 @@ floorplan note. The rows give each finding and what we did with it.
        with no delay stage, beyond the half-stage rule, and their lateness
        is mostly wire.
      - serious
-     - Open. Their paths meet timing on the routed top and their port
-       registers lie within the window, but the branches should start
-       earlier on the trunk so that stages can balance them.
-     - routed slack; ``make portclock``
+     - Fixed. The west region's trees take the SLVT flavour of the same
+       buffers, come in before the aim, and are balanced by one stage like
+       the other branches; the routing stage balances every branch again on
+       the global routes.
+     - the tree stage's and routing stage's branch reports; ``make
+       portclock``
    * - L3
      - The branches aim at the slice pins plus the midpoint of the view's
        insertion (213.5 ps at SS), while the slice's port budgets count
        from its mean register arrival (224.6 ps), so registers beside the
        slices aim about 11 ps early.
      - minor
-     - Open. The aim should be the slice's mean arrival, written with its
-       views.
-     - flat timing
+     - Fixed. The slice's views' run writes the mean arrival at its own
+       registers for five slews at its clock pin, and the trunk aims at the
+       slice pins' arrival plus that mean at their slew.
+     - flat timing; the tree stage's branch report
    * - L4
      - The note claimed the slices stand on the sites and called the
        centre of the slice array the die's centre; row 0 is 0.12 um off the

@@ -313,23 +313,24 @@ Scan chains
 ~~~~~~~~~~~
 
 Chains 0-7 on ``clk`` run through the slices in the order of the RTL,
-0-1-2-3 along row 0 and 7-6-5-4 back along row 1, so that both ends lie at
-the scan pins on the west edge. The top's own flops are stitched in after
-global placement. Each one joins the leg of the chain (scan pin to slice 0,
-slice to slice, slice 4 to scan pin) that passes nearest to it, and each leg
-is swept in columns of 10 um from its start and cut into eight equal pieces,
-one for each chain. No hop of a chain then crosses more than one leg's area,
-and the chains differ in length by a few flops. Chain 8 on ``ring_clk``
-holds only the ring flops and is stitched on its own.
+0-1-2-3 along row 0 and 7-6-5-4 back along row 1, so that the RTL's chain
+leaves slice 4 beside the scan pins on the west edge. The top's own flops
+are stitched in after global placement, all of them between slice 4 and the
+scan outputs, so that every slice scan input is driven as in the RTL and
+the sign-off equivalence and RTL checks compare every slice pin. The flops
+are sorted into columns of 10 um, and each column is cut by y into eight
+pieces, one for each chain, so that every chain keeps its own height in
+every column: it runs east through the lower half of its pieces, column by
+column, and back west through the upper half, and ends beside the scan
+pins. A chain then never hops further than from one occupied column to the
+next, which in the strips is one row-bus hop to the next (189 um), and the
+chains differ in length by a few flops. Chain 8 on ``ring_clk`` holds only
+the ring flops and is stitched on its own.
 
-The slices' scan inputs are therefore driven by the top's flops and not, as
-in the RTL, by the slice before. The sign-off equivalence check compares
-every macro input with the synthesized netlist and takes only ports as
-rewired, so it counts these 64 pins as different. Stitching all of the top's
-flops after the last slice keeps the slices' inputs as in the RTL, but the
-chains then end far from the scan pins, and in a trial placement the scan
-outputs missed their functional budget by up to 184 ps, so we kept the
-legs.
+Two other orders were tried and dropped (run record r10): bands cut by x
+and sorted by y zigzagged across the mid channel and overflowed global
+routing, and one serpentine over all columns ended the eastern chains on
+the east edge, 117 ps outside the scan outputs' functional budget.
 
 Clock
 ~~~~~
@@ -351,20 +352,32 @@ the clock pin, so the slices are balanced by construction and stay balanced
 at every corner. The trunk's buffers are SLVT BUFx12, because at SS a stage
 is about 40 ps in LVT and nearly all of it is the cell's own delay.
 
-The top's registers hang on fourteen branches, one for each region: the west
-region's northern and southern halves, and the north strip, the south strip
-and the rows between the slices of each column. A branch's root stands beside
-the tap of its column and takes the same input as the tap, so that a branch
-and the slices it talks to share the trunk up to the arm's end. The tree
-builder makes each branch's tree. Each branch then gets whole delay stages
-(BUFx4) at its root until its registers' mean arrival at SS is within half a
-stage of the slices' registers, which is the taps' arrival plus the midpoint
-of the slice view's insertion delay (225.0 ps at SS). These arrivals are the
-clock tree stage's estimates, with clock wires at M5's resistance; on the
-routed top the mean register arrival is 548.7 ps at SS and 356.5 ps at FF.
-Because the trunk is
-common to both sides, only the tap, the branch's stages and its tree differ,
-and they scale alike between corners.
+The top's registers hang on 26 branches: in each region (the west region's
+northern and southern halves, and the north strip, the south strip and the
+rows between the slices of each column) one branch for the port registers,
+which placement holds beside their pins, and one for the rest. A branch's
+root stands beside the tap of its column and takes the same input as the
+tap, so that a branch and the slices it talks to share the trunk up to the
+arm's end. The tree builder makes each branch's tree; the west region's
+trees, 90 um and more from their tap and with the most registers, take the
+SLVT flavour of the same buffers. Each branch then takes or gives up whole
+delay stages (BUFx4) at its root until its registers' mean arrival at SS
+is within half a stage of the slices' registers: the taps' arrival plus the
+slice's own insertion delay, the mean arrival at its registers, which the
+slice's views' run writes for five slews at its clock pin (219.6 ps at the
+31 ps that the taps give). The clock tree stage balances on the placement's
+estimate of the wires, and the routing stage balances again on the global
+routes.
+
+The routed trunk and the branches' long root wires come out faster than
+either estimate, and unequally: on the routed top of run r10 c the slices'
+clock pins read 330 to 344 ps at SS, and the branches' mean arrivals spread
+over 47 ps (509 to 555 ps), with the registers of a branch within 2 to 15 ps
+of each other. The mean arrival over all of the top's registers was
+534.3 ps at SS and 356.2 ps at FF, and every port register lay within
+27.0 ps (SS) and 17.8 ps (FF) of it. Because the trunk is common to both
+sides, only the tap, the branch's stages and its tree differ, and they
+scale alike between corners.
 
 The ring clock has a tree of its own from the tree builder; its paths to the
 core clock are crossings.
@@ -401,7 +414,10 @@ the top, since their drops add.
 
 - Slice: M1 and M2 rails, M5 straps (0.12 um) and M6 straps (0.288 um) at a
   5.4 um pitch, and the M6 straps as the supply pins. The memories' M4 supply
-  pins join the M5 straps.
+  pins join the M5 straps. Where a row ends at a memory's halo more than
+  2 um from the nearest M5 strap, one more pair stands just inside the row's
+  end (four in the slice): a clock buffer at such a row end, 5 um from a
+  strap, had dropped 1.17% of VDD on its own.
 - Top: the same rails and M5/M6 straps in its own regions, M7 straps of one
   track width (VDD and VSS on the two used tracks of a group, every 2.688
   um), which land on the slices' M6 pins, and a mesh of 1.6 um straps on M8

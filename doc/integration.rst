@@ -47,8 +47,14 @@ Each revision is handed over as GDS, LEF, Liberty at the slow and fast
 corners, the netlist, SPEF and the SDC of each mode, with the pin order file
 and the run records. ``make final`` builds each level's GDS
 (``build/<level>/<level>.gds``), final netlist (``8_final.v``), SPEF
-(``7_route.spef``) and SDC (``7_route.sdc``), and ``make views`` the slice's
-LEF and Liberty at the slow, fast and typical corners. The top's own LEF and
-Liberty are not built yet.
+(``7_route.spef``) and SDC (``7_route.sdc``), and ``make views`` each
+level's abstract LEF (``<level>.lef``) and Liberty at the slow, fast and
+typical corners (``<level>_slow.lib`` and so on), one corner a session, from
+its boundary constraints (``constraints/<level>_boundary.sdc``: no port
+drivers, no derates). Beside each Liberty file, ``<level>_<corner>.insertion``
+gives the mean clock arrival at the level's own registers for five slews
+at its clock pin, which a level above balances its clock against. The top's
+views hold the slices inside them; its timing model was written from the
+routed top with the slices' own views.
 
 The top's outline is 832.68 x 416.34 um.
