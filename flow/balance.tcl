@@ -137,10 +137,17 @@ proc trunk_balance {estimate} {
         dict set stage_delay [$root getName] 20.0
         dict set moved [$root getName] 0
     }
+    # A branch that would turn back (take a stage out after adding one, or
+    # the reverse) stops there, at whichever of its last two states lies
+    # nearer the aim, so that it cannot swing between them.
+    set direction {}
+    set before {}
+    set settled {}
     for {set round 0} {$round <= 40} {incr round} {
         set changed 0
         foreach root $roots {
             set name [$root getName]
+            if {[dict exists $settled $name]} continue
             set mean [trunk_mean_arrival [dict get $registers $name] slow]
             if {[dict exists $last $name]} {
                 set step [expr {abs($mean - [dict get $last $name])}]
@@ -150,25 +157,40 @@ proc trunk_balance {estimate} {
             }
             dict set last $name $mean
             set half [expr {[dict get $stage_delay $name] / 2}]
-            if {$target - $mean > $half} {
-                if {$round == 40} {
-                    error "branch $name is still [format %.1f [expr {$target - $mean}]] ps early after 40 rounds"
-                }
+            set error [expr {$mean - $target}]
+            set want 0
+            if {-$error > $half} {
+                set want 1
+            } elseif {$error > $half && [trunk_first_stage $root] ne ""} {
+                set want -1
+            }
+            if {!$want} continue
+            if {[dict exists $direction $name] && [dict get $direction $name] == -$want} {
+                dict set settled $name 1
+                if {abs([dict get $before $name]) >= abs($error)} continue
+            } elseif {$round == 40} {
+                error "branch $name is still [format %+.1f $error] ps from the aim after 40 rounds"
+            }
+            dict set direction $name $want
+            dict set before $name $error
+            if {$want > 0} {
                 insert_buffer -buffer_cell $trunk_delay_buffer -load_pins [get_pins $name/A] \
                     -buffer_name ${name}_delay -net_name ${name}_delay
                 [[$root findITerm A] getNet] setSigType CLOCK
-                dict incr moved $name
-                incr changed
-            } elseif {$mean - $target > $half} {
-                set stage [trunk_first_stage $root]
-                if {$stage eq ""} continue
-                remove_buffers [list [$stage getName]]
-                dict incr moved $name -1
-                incr changed
+            } else {
+                remove_buffers [list [[trunk_first_stage $root] getName]]
             }
+            dict incr moved $name $want
+            incr changed
         }
         if {!$changed} break
         estimate_parasitics $estimate
+    }
+    # A branch settled on its earlier state shows that state's arrival.
+    dict for {name error} $before {
+        if {[dict exists $settled $name]} {
+            dict set last $name [trunk_mean_arrival [dict get $registers $name] slow]
+        }
     }
     foreach root $roots {
         set name [$root getName]
