@@ -180,6 +180,76 @@ decided something.
      - none short at the end
      - 0
      - every check but DRC; slack, slew, rtl open
+   * - r10 a
+     - gfe_slice
+     - GDS, sign-off
+     - LANES 4
+     - +31.5 (sign-off)
+     - 0
+     - +6.8 (FF, sign-off)
+     - none short of tracks
+     - 0
+     - SIGNOFF PASS (edge straps, drop 0.70%); slot loop 56.7 ps
+   * - r10 b
+     - gfe_top
+     - GDS; sign-off of slack, electrical, equiv, rtl
+     - LANES 4
+     - -4.6 (sign-off)
+     - -4.6
+     - met (sign-off)
+     - none short at the end
+     - 0
+     - one scan-input hop of 660 um; equiv, rtl, electrical pass
+   * - r10 c
+     - gfe_slice
+     - GDS, sign-off
+     - LANES 4
+     - +26.4 (sign-off)
+     - 0
+     - +7.7 (FF, sign-off)
+     - none short of tracks
+     - 0
+     - SIGNOFF PASS (slot-loop reserve, 108.4 ps); 74,610 placed cells
+   * - r10 c
+     - gfe_top
+     - GDS, sign-off (all checks)
+     - LANES 4
+     - +6.2 (sign-off)
+     - 0
+     - -19.4 (FF, sign-off)
+     - none short at the end
+     - 0
+     - SIGNOFF FAIL: 27 passed; ir (8.3%), record failed; slack open; DRC passes
+   * - r10 a
+     - gfe_top
+     - GDS
+     - LANES 4
+     - +6.7 (flow)
+     - 0
+     - +12.2 (flow)
+     - none short at the end
+     - 0
+     - chains cut by y bands; port branches; one balance
+   * - r10 d
+     - gfe_top
+     - GDS (trial)
+     - LANES 4
+     - -2.0 (flow)
+     - not read
+     - -20.3 (FF, flow)
+     - none short at the end
+     - 0
+     - constraints read again after extraction; not kept
+   * - r10 e
+     - gfe_top
+     - GDS (trial); sign-off of ir
+     - LANES 4
+     - +7.7 (flow)
+     - 0
+     - +4.7 (flow)
+     - none short at the end
+     - 0
+     - M8 straps every 6.25 um: drop 0.90% (sign-off); not yet in the scripts
 
 Records
 -------
@@ -201,3 +271,6 @@ Records
   west region, and the top routed to GDS.
 - ``r09_top_signoff.rst``: the top's sign-off runs and the fixes between
   them.
+- ``r10_chains_clock_drop.rst``: the slice's drop, the top's chains after
+  the last slice, the trunk's balance, and the first whole sign-off run of
+  the top.

@@ -23,18 +23,21 @@ each run that decided something.
 
 ## Status
 
-This revision is not signed off. The slice passed the sign-off command whole
-on its previous placement (`SIGNOFF PASS gfe_slice`, run r07 c); its current
-placement fails only the static drop (1.17% against its 1% share, run r07
-d). The top is routed to GDS and has been through every sign-off check but
-DRC (run r09 e, `SIGNOFF FAIL`: setup -3.3 ps, port skew 0.7 ps over,
-scan-enable slew, the equivalence checks' rewired slice scan inputs and the
-slice's drop); its DRC, over four hours on this machine, has not been run
-to its end. Every figure below
-comes from the RTL of commit `b9834af` and the scripts of commit `f6c39c0`
-(a CI run on a clean clone rebuilds both levels to the same slack), unless
-its row names another run. Timing rests on the memories' typical-only views
-and is an estimate where it passes through them.
+This revision is not signed off. The slice passes the sign-off command
+whole (`SIGNOFF PASS gfe_slice`, run r10 c). The top went through its first
+whole sign-off run (run r10 c, `SIGNOFF FAIL gfe_top: 27 passed; failed:
+ir, record; open: slack`): DRC passes on the 706 windows of 10 um that the
+deck draws, and so do LVS, equivalence and the RTL check with every slice
+pin compared, clocks and port skew, the electrical rules, the levels check
+against the slice's passing run, and setup in both modes at every corner.
+Hold misses by 19.4 ps at FF and 10.6 ps at TT on the L2 channel 1 inputs;
+the static drop reads 8.0% (VDD) and 8.3% (VSS) at the slices' supply pins
+against the top's 2% share, now that each slice counts with the 132.4 mW of
+its own passing run; and the record check found `runs/signoff.csv` still
+holding the figures of run r09 e. A later run of the slack, power and routing checks with `--record` renewed those figures. Every figure below comes from
+the RTL of commit `b9834af` and the scripts of commit `314c67a` (runs r10
+c), unless its row names another run. Timing rests on the memories'
+typical-only views and is an estimate where it passes through them.
 
 RTL freeze is declared at commit `b9834af`. From here an RTL change needs a
 reason from a report, a review or a failing test. The outlines at freeze:
@@ -46,22 +49,22 @@ reason from a report, a review or a failing test. The outlines at freeze:
 
 | target (statement of work) | measured | run |
 | --- | --- | --- |
-| core clock 714 ps at SS, hold at SS and FF | slice: setup and hold met at every corner (sign-off); top: setup -3.3 ps at SS on 13 L2 return endpoints, hold met at every corner (sign-off); flat across the hierarchy: setup +11.8 ps and hold +17.4 ps at SS, hold -4.8 ps at FF (open) | r07 d, r09 e, `make flat` |
-| ring clock 200 MHz asynchronous, scan shift 100 MHz, modes func and shift | both modes timed at SS, TT and FF; crossings pass at both levels | r07 d, r09 e |
-| port budgets (L2 390/355, draw 320, clusters 285, raster 250, ring 2 ns) | in the constraints; the top's port registers lie within 30.2 ps (SS, one register over the 30 ps window, open) and 18.6 ps (FF) of the mean arrival of 557.2 ps (SS) and 364.8 ps (FF) | `make portclock` |
+| core clock 714 ps at SS, hold at SS and FF | slice: setup +26.4 ps and hold +7.7 ps, met at every corner (sign-off); top: setup +6.2 ps at SS, hold -19.4 ps at FF and -10.6 ps at TT on the L2 channel 1 inputs (sign-off, open); flat across the hierarchy: setup -22.0 ps at SS and hold -16.8 ps at FF on the same inputs (open) | r10 c, `make flat` |
+| ring clock 200 MHz asynchronous, scan shift 100 MHz, modes func and shift | both modes timed at SS, TT and FF; crossings pass at both levels | r10 c |
+| port budgets (L2 390/355, draw 320, clusters 285, raster 250, ring 2 ns) | in the constraints; the top's port registers lie within 27.0 ps (SS) and 17.8 ps (FF) of the mean register arrival of 534.3 ps (SS) and 356.2 ps (FF), against the plan's 30 ps | `make portclock`, r10 c |
 | outline 2:1, slices in two rows, channels at most 12 um | 832.68 x 416.34 um (2:1), channels 7.97 and 12.0 um | floorplan check |
-| slice utilization 55% | 54.9% before placement, 58.0% placed (cells and taps over the free core) | floorplan check |
-| layers: slices M1-M6, top M1-M7 with every third M7 track free, M8-M9 power | slice signals M2-M6; top signals M2-M7, 50,676 M7 shapes and none on a free track | floorplan and free-track checks |
-| SLVT at most 25% of cells | 8.9% (slice), 2.7% (top, slices not counted) | floorplan check |
-| static IR drop 3% per rail (1% slice, 2% top) | slice 1.17% on VDD (open, 0.70% on the previous placement); top passes at the 792 VDD and 867 VSS bump points | r07 d, r09 e |
+| slice utilization 55% | 54.9% before placement, 57.8% placed (cells and taps over the free core) | floorplan check, r10 c |
+| layers: slices M1-M6, top M1-M7 with every third M7 track free, M8-M9 power | slice signals M2-M6; top signals M2-M7, 47,015 M7 shapes and none on a free track | floorplan and free-track checks, r10 c |
+| SLVT at most 25% of cells | 9.4% (slice), 2.4% (top, slices not counted) | floorplan check, r10 c |
+| static IR drop 3% per rail (1% slice, 2% top) | slice 0.70% on VDD and 0.66% on VSS (sign-off); top: 8.0% on VDD and 8.3% on VSS at the slices' supply pins and up to 4.4% at its own cells, against its 2% share (sign-off, open) | r10 c |
 | 64 16-bit indices a clock (32 at LANES = 4), at least 95% | 95.1% (30.4 indices a clock) | top testbench `workload` |
 | at most 8 cycles from batch-buffer read to vertex-list write | 9 cycles to the result, 11 to the vertex-list write (open) | r03 |
-| slot-update loop margin at least 60 ps at sign-off conditions | +65.9 ps at SS on the routed slice, flow's extraction; +58.0 to +65.9 ps over the last three placements | `make slot-loop` |
-| 34,000 cells a slice, 30,000 of top logic | 63,954 (slice, LANES = 4), 78,336 (top) (open) | r01, synthesis |
+| slot-update loop margin at least 60 ps at sign-off conditions | +108.4 ps at SS on the routed slice, flow's extraction, with the flow's 65 ps reserve on the loop (56.7 ps without it, run r10 a) | `make slot-loop`, r10 c |
+| 34,000 cells a slice, 30,000 of top logic | 63,954 (slice, LANES = 4), 78,352 (top) (open) | r01, synthesis r10 c |
 | strips, fans, instanced draws (rates printed, no bar) | 60.6%, 63.4%, 89.8% of the full rate | top testbench |
-| testbenches, mutants, coverage, four-state check | slice: 11 runs, mutants 96.7% and 100% in control logic, lines 98.7%, branches 98.5%; top: 12 runs, mutants 27 of 30 and 19 of 20 in control logic, lines 99.2%, branches 98.3%; four-state check passes at both levels | r07 d, r09 e |
-| equivalence of the final netlists with the RTL | slice proved by the sign-off command; top proved by `make equiv` with the slices' scan inputs left out (the sign-off checks count them as changed, see pending) | r07 d, CI |
-| scan chains | 8 chains in the slice, 8 on clk plus 1 on ring_clk at the top; the shift simulation passes every chain at both levels | CI |
+| testbenches, mutants, coverage, four-state check | slice: 11 runs, mutants 96.7% and 100% in control logic, lines 98.7%, branches 98.5%; top: 12 runs, mutants 27 of 30 and 19 of 20 in control logic, lines 99.2%, branches 98.3%; four-state check passes at both levels | r10 c |
+| equivalence of the final netlists with the RTL | both levels proved by the sign-off command, every slice pin compared at the top, and by `make equiv` in CI | r10 c, CI |
+| scan chains | 8 chains in the slice; at the top 8 on clk through the eight slices and 3,272 to 3,345 of the top's flops after them, plus 1 on ring_clk; the shift simulation passes every chain at both levels | r10 c, CI |
 | ECO readiness | 104 spare gates and 8 spare flops beside the slot assigner and beside the distributor | r07, r08 |
 
 LANES is 4, the setting of the sizing parameter whose slice came nearest the
@@ -74,14 +77,16 @@ Closed: the specification, the interface note and the review table; both
 Murphi models; the RTL of both levels and its freeze; the reference model
 and both testbenches; constraints by mode and level; synthesis, floorplan,
 power grid, scan, placement, clock tree, routing, fill and GDS at both
-levels; the top's own clock trunk; spare cells; the slice's sign-off; the
-project's own checks (floorplan and SLVT share, four-state, scan shift, port
-register clocks, flat timing, free M7 tracks, slot loop), each seen to fail
-on a case in `tests/cases/`; CI through detailed routing at both levels.
+levels; the top's own clock trunk and its balance; spare cells; the slice's
+sign-off; a whole sign-off run of the top, DRC included; the hand-off
+views of both levels (`make views`); the project's own checks (floorplan
+and SLVT share, four-state, scan shift, port register clocks, flat timing,
+free M7 tracks, slot loop), each seen to fail on a case in `tests/cases/`;
+CI through detailed routing at both levels.
 
-Open: the top's DRC and the items of its sign-off run listed in
-`signoff/pending`; the 8-cycle latency; the planned cell counts; the ECO
-revisions; the top's own LEF and Liberty for hand-off.
+Open, each in `signoff/pending` with its figure: the top's hold on the L2
+channel 1 inputs, its static drop, and flat timing on the same inputs; the
+8-cycle latency; the planned cell counts. Not started: the ECO revisions.
 
 ## Building and testing
 
