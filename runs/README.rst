@@ -6,6 +6,13 @@ One row for each run that reached a stage, newest last. Slack is at SS with
 typical-only SRAM views. The records below the table explain the runs that
 decided something.
 
+``signoff.csv`` holds the sign-off command's main figures of each level,
+which its record check compares with each run; it is written by the
+command itself, run with ``--record``. The slice's figures come from run
+r07 d and still lie within the check's 2% on run r10 c; the top's slack,
+power and wire length were renewed from the layout of run r10 c, the rest
+from run r09 e.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 12 14 12 10 10 8 8 8 10

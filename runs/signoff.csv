@@ -31,11 +31,11 @@ gfe_top,core_area_um2,343985
 gfe_top,die_area_um2,346678
 gfe_top,excepted_endpoints,152
 gfe_top,exceptions,10
-gfe_top,hold_slack_ns,0.002632
+gfe_top,hold_slack_ns,-0.019439
 gfe_top,max_delays_ns,0.714
 gfe_top,period_ns,0.714
-gfe_top,power_mw,86.1314
-gfe_top,setup_slack_ns,-0.003292
+gfe_top,power_mw,1148.1
+gfe_top,setup_slack_ns,0.006161
 gfe_top,synth_cells,78071
 gfe_top,timed_endpoints,121162
-gfe_top,wire_length_um,2.27257e+06
+gfe_top,wire_length_um,2.22556e+06
