@@ -123,7 +123,7 @@ Run r10 c
 Run r10 c is the slice with the slot-loop reserve (``SIGNOFF PASS
 gfe_slice``, setup +26.4 ps, hold +7.7 ps, drop 0.70%, slot loop 108.4 ps)
 and the top with chains cut by column, both from the scripts of commit
-314c67a. The top's chains hold 3,272 to 3,345 of its flops and the scan
+203a56b. The top's chains hold 3,272 to 3,345 of its flops and the scan
 shift simulation passed all nine. The flow's extraction read setup -4.2 ps
 and hold +1.4 ps, both on the L2 channel 1 inputs. A first sign-off of
 slack and electrical gave:

@@ -35,7 +35,7 @@ the static drop reads 8.0% (VDD) and 8.3% (VSS) at the slices' supply pins
 against the top's 2% share, now that each slice counts with the 132.4 mW of
 its own passing run; and the record check found `runs/signoff.csv` still
 holding the figures of run r09 e. A later run of the slack, power and routing checks with `--record` renewed those figures. Every figure below comes from
-the RTL of commit `b9834af` and the scripts of commit `314c67a` (runs r10
+the RTL of commit `b9834af` and the scripts of commit `203a56b` (runs r10
 c), unless its row names another run. Timing rests on the memories'
 typical-only views and is an estimate where it passes through them.
 
