@@ -62,8 +62,11 @@ Outcome
 The own checks of the slice passed: floorplan, four-state, latency (8
 cycles), scan shift, port clocks and the slot loop (119.2 ps). Of the top's,
 floorplan, four-state, scan shift, port clocks and free M7 tracks passed,
-and flat timing missed setup by 1.8 ps at SS on the L2 return data inputs
-(hold +1.7 ps at FF), as in runs r14 and r16 and as its pending row says.
+and flat timing missed setup by 1.8 ps at SS, as in runs r14 and r16. The
+failing endpoint is ``row[0].fetch.request_port.out_valid``, from
+``l2_req0_ready`` through two LVT hold buffers; the worst hold, +1.7 ps at
+FF, is on the L2 channel 1 return data inputs. An earlier version of this
+record and of the pending row put the setup miss on those inputs too.
 
 The run shared the machine with the ECO work of records r20 and r21, one
 layout or check at a time, so its time is not the command's own: 253 minutes from the clone to the drop check, of which the top's sign-off run took 165, most of them in its 706 DRC windows.

@@ -43,8 +43,8 @@ SIGNOFF_FLAGS=--record` from a clean clone of commit `eb00f75` (record r19):
   in for it and passes at 1.28% and 1.27%.
 - The top's other own checks pass (floorplan, four-state, scan shift, port
   clocks, free M7 tracks). Flat timing across the hierarchy misses setup by
-  1.8 ps at SS on the L2 return data inputs (hold +1.7 ps at FF), after three
-  attempts that record r13 describes.
+  1.8 ps at SS on one endpoint, from `l2_req0_ready` into the request port
+  of row 0 (hold +1.7 ps at FF on the L2 return data inputs).
 
 ## Revisions
 
@@ -79,7 +79,7 @@ at freeze, which the locked limits hold as goals:
 
 | target (statement of work) | measured | run |
 | --- | --- | --- |
-| core clock 714 ps at SS, hold at SS and FF | slice: setup +37.1 ps at SS, hold +7.2 ps at FF (sign-off); top: setup +1.7 ps at SS, hold +5.8 ps at FF (sign-off); flat across the hierarchy: setup -1.8 ps at SS and hold +1.7 ps at FF on the L2 return data inputs (open) | r19, `make flat` |
+| core clock 714 ps at SS, hold at SS and FF | slice: setup +37.1 ps at SS, hold +7.2 ps at FF (sign-off); top: setup +1.7 ps at SS, hold +5.8 ps at FF (sign-off); flat across the hierarchy: setup -1.8 ps at SS from `l2_req0_ready`, hold +1.7 ps at FF on the L2 return data inputs (open) | r19, `make flat` |
 | ring clock 200 MHz asynchronous, scan shift 100 MHz, modes func and shift | both modes timed at SS, TT and FF; crossings pass at both levels | r19 |
 | port budgets (L2 390/355, draw 320, clusters 285, raster 250, ring 2 ns) | in the constraints, which the flow counts from the registers that sign-off picks; the top's port registers lie within 25.8 ps (SS) and 20.3 ps (FF) of the mean register arrival, against the plan's 30 ps; port skew 25.8 ps (sign-off) | `make portclock`, r19 |
 | outline 2:1, slices in two rows, channels at most 12 um | 832.68 x 416.34 um (2:1), channels at most 12.0 um | floorplan check, r19 |
