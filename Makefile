@@ -560,7 +560,8 @@ early:
 
 # Every level from its sources to GDS, each level's whole sign-off run (the
 # slice first, since the top's run reads its report), and the project's own
-# checks. Every step runs, and the target fails if any did.
+# checks, for the base and then for each ECO revision. Every step runs, and
+# the target fails if any did.
 SLICE_CHECKS = check-floorplan fourstate latency scanflush portclock slot-loop
 TOP_CHECKS = check-floorplan fourstate scanflush portclock free-tracks
 
@@ -569,6 +570,7 @@ TOP_CHECKS = check-floorplan fourstate scanflush portclock free-tracks
 # SIGNOFF_FLAGS = --record renews runs/signoff.csv from this run.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
+SIGNOFF_ECOS ?= eco_a eco_b
 
 signoff:
 	@failed=0; \
@@ -580,6 +582,7 @@ signoff:
 	$(MAKE) flat || failed=1; \
 	signoff run signoff/gfe_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) drop || failed=1; \
+	for eco in $(SIGNOFF_ECOS); do $(MAKE) signoff-eco ECO=$$eco || failed=1; done; \
 	exit $$failed
 
 # ECO REVISIONS' HAND-OFF
@@ -595,6 +598,11 @@ eco-views:
 # A gives the revision's slice and the base top over it, ECO B the revision's
 # top over the base slice, whose run is the base's own.
 ECO_SIGNOFF_FLAGS = -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+# A recording run in the ECO's copy writes the copy's runs/signoff.csv, which
+# starts as the project's and is copied back after each run.
+ECO_SIGNOFF = cp runs/signoff.csv $(ECO_DIR)/src/runs/signoff.csv && \
+  (cd $(ECO_DIR)/src && signoff run signoff/$(1).toml $(ECO_SIGNOFF_FLAGS)); \
+  status=$$?; cp $(ECO_DIR)/src/runs/signoff.csv runs/signoff.csv; [ $$status = 0 ]
 ECO_IN_COPY = $(MAKE) --no-print-directory -C $(ECO_DIR)/src THREADS=$(THREADS) CHECK_STAGE=8_final
 ECO_TOP_CONFIG_eco_a = gfe_top_eco_a
 ECO_TOP_CONFIG_eco_b = gfe_top_eco_b
@@ -605,13 +613,13 @@ signoff-eco:
 	@failed=0; \
 	$(MAKE) eco-layout ECO=$(ECO) THREADS=$(THREADS) || failed=1; \
 	if [ $(ECO_LEVEL) = gfe_slice ]; then \
-	  (cd $(ECO_DIR)/src && signoff run signoff/gfe_slice_$(ECO).toml $(ECO_SIGNOFF_FLAGS)) || failed=1; \
+	  { $(call ECO_SIGNOFF,gfe_slice_$(ECO)); } || failed=1; \
 	  for check in $(SLICE_CHECKS); do $(ECO_IN_COPY) LEVEL=gfe_slice $$check || failed=1; done; \
 	  $(MAKE) eco-top ECO=$(ECO) || failed=1; \
 	fi; \
 	for check in $(TOP_CHECKS); do $(ECO_IN_COPY) LEVEL=gfe_top $$check || failed=1; done; \
 	$(ECO_IN_COPY) flat || failed=1; \
-	(cd $(ECO_DIR)/src && signoff run signoff/$(ECO_TOP_CONFIG_$(ECO)).toml $(ECO_SIGNOFF_FLAGS)) || failed=1; \
+	{ $(call ECO_SIGNOFF,$(ECO_TOP_CONFIG_$(ECO))); } || failed=1; \
 	$(ECO_IN_COPY) drop DROP_CONFIG=$(ECO_TOP_CONFIG_$(ECO)) DROP_SLICE_REPORT=$(ECO_SLICE_REPORT_$(ECO)) || failed=1; \
 	exit $$failed
 
