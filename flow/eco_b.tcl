@@ -103,6 +103,12 @@ for {set round 1} {$round <= 2} {incr round} {
     eco_route $build
     eco_routed_timing $build
 }
+
+# HOLD BUFFERS ON TIGHT PATHS
+hasten_hold_buffers $flat_port_reserve $hold_aim
+report_worst_slack -max
+report_worst_slack -min
+
 report_clock_skew -scenes slow
 report_clock_skew -hold -scenes fast
 report_checks -path_delay min -scenes fast -fields {slew cap fanout}

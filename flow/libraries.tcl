@@ -145,6 +145,45 @@ proc trim_hold_buffers {setup_aim hold_aim} {
     puts "hold buffer trim: [llength $removed] buffers removed"
 }
 
+# HOLD BUFFER FLAVOUR
+# On a routed layout a hold buffer that cannot come out can still take its
+# SLVT twin, which has the same footprint and pins, so no wire changes. The
+# walk is that of the trim above, and a swap stays only where the path's hold
+# keeps its margin at FF.
+proc hasten_hold_buffers {setup_aim hold_aim} {
+    set block [ord::get_db_block]
+    set swapped {}
+    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -slack_max $setup_aim] {
+        set endpoint [get_property $path endpoint]
+        set term [$block findITerm [get_full_name $endpoint]]
+        if {$term eq "NULL"} continue
+        while {1} {
+            set driver [[$term getNet] getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            set name [$inst getName]
+            set master [[$inst getMaster] getName]
+            if {![string match hold* $name] || ![string match BUF* $master]} break
+            if {[llength [[$driver getNet] getITerms]] != 2} break
+            set term [$inst findITerm A]
+            if {![string match *_ASAP7_75t_L $master]} continue
+            set twin [get_lib_cells -quiet */[string range $master 0 end-1]SL]
+            if {$twin eq ""} continue
+            set cell [get_cells $name]
+            replace_cell $cell $twin
+            set hold_path [lindex [find_timing_paths -path_delay min -scenes fast -to $endpoint] 0]
+            if {$hold_path eq "" || [get_property $hold_path slack] < $hold_aim} {
+                replace_cell $cell [get_lib_cells */$master]
+                break
+            }
+            lappend swapped $name
+            if {[get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $endpoint] 0] slack] >= $setup_aim} break
+        }
+    }
+    puts "hold buffer flavour: [llength $swapped] buffers made SLVT"
+    return $swapped
+}
+
 # CLOCK ARRIVAL
 # Mean of the early and late rising arrival of a clock at a pin, in ps, at
 # one scene or at the only corner loaded; empty where the clock arrives not.
