@@ -420,7 +420,7 @@ rows from the whole run of record r20.
      - gfe_slice
      - ECO A netlist edit, routed, GDS, whole sign-off
      - ECO A patch at 4f38006
-     - ECOA_SETUP_ROW
+     - +1.6 (sign-off)
      - 0
      - +7.2 (FF, flow)
      - none short at the end

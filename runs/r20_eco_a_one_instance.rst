@@ -259,9 +259,9 @@ passes clock inverters, as the scan shift check's does, and utilization is
 only reported on a final database.
 
 Flat timing of the revision misses setup by 2.5 ps at SS on
-``l2_req0_ready`` into ``row[0].fetch.request_port.out_valid``, the same
-window as the base's miss (-1.8 ps, on the L2 return data inputs), since
-the flat reference register is picked over the slices' registers too.
+``l2_req0_ready`` into ``row[0].fetch.request_port.out_valid``, the
+base's failing endpoint too (-1.8 ps), since the flat reference register is
+picked over the slices' registers, the ECO A slice's among them.
 
 The revision's top
 ------------------
