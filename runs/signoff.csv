@@ -58,3 +58,26 @@ gfe_top,setup_slack_ns,0.001724
 gfe_top,synth_cells,78395
 gfe_top,timed_endpoints,121174
 gfe_top,wire_length_um,2.22735e+06
+gfe_top_eco_a,bench_conflict_rate_pct,20.33
+gfe_top_eco_a,bench_cycles,5665
+gfe_top_eco_a,bench_fan_rate_pct,63.63
+gfe_top_eco_a,bench_index_rate_pct,96.62
+gfe_top_eco_a,bench_indices_per_cycle,30.92
+gfe_top_eco_a,bench_instanced_rate_pct,91.08
+gfe_top_eco_a,bench_strip_rate_pct,60.86
+gfe_top_eco_a,bench_wide_rate_pct,98.68
+gfe_top_eco_a,bench_window_end_ns,3401.1
+gfe_top_eco_a,bench_window_start_ns,423
+gfe_top_eco_a,cell_area_um2,18780.6
+gfe_top_eco_a,core_area_um2,343985
+gfe_top_eco_a,die_area_um2,346678
+gfe_top_eco_a,excepted_endpoints,152
+gfe_top_eco_a,exceptions,10
+gfe_top_eco_a,hold_slack_ns,0.005839
+gfe_top_eco_a,max_delays_ns,0.714
+gfe_top_eco_a,period_ns,0.714
+gfe_top_eco_a,power_mw,1151.34
+gfe_top_eco_a,setup_slack_ns,0.001724
+gfe_top_eco_a,synth_cells,78395
+gfe_top_eco_a,timed_endpoints,121174
+gfe_top_eco_a,wire_length_um,2.22735e+06
