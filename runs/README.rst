@@ -9,8 +9,9 @@ decided something.
 ``signoff.csv`` holds the sign-off command's main figures of each level,
 which its record check compares with each run; it is written by the
 command itself, run with ``--record``. Its figures come from run r19, which
-gave the same figures as runs r14 (slice) and r14 c (top), and its ECO A
-rows from the whole run of record r20.
+gave the same figures as runs r14 (slice) and r14 c (top). The ECO A
+slice's rows come from the whole run of record r20, the ECO A revision
+top's from record r22 and the ECO B revision top's from record r23.
 
 .. list-table::
    :header-rows: 1
@@ -436,6 +437,16 @@ rows from the whole run of record r20.
      - none short at the end
      - 0
      - the ECO B revision on r19's base: every own check passes but flat timing (-0.01 ps); whole sign-off not run
+   * - r22
+     - gfe_top
+     - whole sign-off of the ECO A revision's top
+     - ECO A patch at d18999d
+     - +1.7 (sign-off)
+     - 0
+     - +5.8 (FF, sign-off)
+     - none short at the end
+     - 0
+     - the base top over the ECO A slice: SIGNOFF OPEN, 26 passed; ir open (tool, 4.22%), levels open on the slice's rate goal; make drop passes (1.28%); flat -2.5 ps
 
 Records
 -------
@@ -484,3 +495,7 @@ Records
   timing.
 - ``r21_eco_b_revision.rst``: the ECO B revision on the closing base, with
   its own checks and hand-off sets.
+- ``r22_eco_a_top.rst``: the whole sign-off run of the ECO A revision's
+  top.
+- ``r23_eco_b_flat.rst``: SLVT hold buffers on the ECO B top's tight paths
+  for flat timing, and the revision's whole sign-off run.
