@@ -299,17 +299,18 @@ the slice it fails at both corners (+93.9 ps at SS, +48.5 ps at FF).
      - port registers
      - farthest from the mean, SS / FF
    * - slice
-     - 240.6 / 137.4 ps
-     - 3,854
-     - +7.9 / +6.7 ps
+     - 234.5 / 136.4 ps
+     - 3,335
+     - +10.6 / +8.2 ps
    * - top
-     - 557.2 / 364.8 ps
-     - 3,113
-     - -30.2 / -18.6 ps
+     - 561.4 / 380.8 ps
+     - 3,249
+     - -25.8 / -20.3 ps
 
-The figures are from the layouts of commit f6c39c0. There the top fails at
-SS by 0.2 ps on one register of ``clu0_data`` (it passed at -29.7 ps on the
-layout of commit 521107f); the miss is in ``signoff/pending``.
+The figures are from run r19. The top's farthest registers are those of
+``clu6_data`` at SS and the raster port's valid at FF. On the layouts of
+commit f6c39c0 the top failed at SS by 0.2 ps on one register of
+``clu0_data``.
 
 Flat timing
 -----------
@@ -320,19 +321,25 @@ paths, one corner a session, with the top's functional constraints. The
 wires are read ahead of the constraints, as sign-off reads them, so that the
 port reference register is picked on the extracted clock tree. It
 fails on a negative setup slack at SS or a negative hold slack at SS or FF.
-The port budgets then count from the mean over all 121,476 registers, the
+The port budgets then count from the mean over all 122,509 registers (run r19), the
 slices' included, where the top's own run counts the top's registers alone.
 ``FLAT_SDC=tests/cases/flat_setup_short.sdc`` adds 300 ps of setup
 uncertainty and fails at -306.3 ps.
 
 At commit 6645464 the check failed: -6.3 ps of setup at SS on the L2 return
 data of row 0 (input port to the return buffer), and -8.3 ps of hold at FF
-on ``scan_out[5]``. With the L2 return register of commit a92c677 and the
-layouts of commit 521107f it passed: setup +9.1 ps at SS, hold +18.2 ps at
-SS and +1.9 ps at FF, over 122,506 registers. On the layouts of commit
-f6c39c0 it fails again at FF: setup +11.8 ps and hold +17.4 ps at SS, hold
--4.8 ps at FF from the L2 channel 1 ports into index fetch. That miss is in
-``signoff/pending``.
+on ``scan_out[5]``. Run r13 c missed by 7.9 ps on the L2 return data
+(record r13), and runs r14 c, r16 and r19, which share one top layout, by
+1.8 ps on the L2 request ready.
+
+In run r19 the check fails by 1.8 ps of setup at SS on one endpoint, from
+``l2_req0_ready`` into row 0's request port, and its worst hold is +1.7 ps
+at FF on the L2 channel 1 return inputs. Flat timing reads the top's input
+paths about 4.6 ps tighter at SS than the top's own timing. The ECO B stage
+gives the hold buffers of such paths their SLVT twin (record r23), and the
+ECO B revision passes at +1.4 ps of setup and +2.0 ps of hold. The misses
+of the base (-1.8 ps) and of the ECO A revision (-2.5 ps, record r20) are
+in ``signoff/pending``.
 
 Free M7 tracks
 --------------
