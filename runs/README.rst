@@ -447,6 +447,16 @@ top's from record r22 and the ECO B revision top's from record r23.
      - none short at the end
      - 0
      - the base top over the ECO A slice: SIGNOFF OPEN, 26 passed; ir open (tool, 4.22%), levels open on the slice's rate goal; make drop passes (1.28%); flat -2.5 ps
+   * - r23
+     - gfe_top
+     - ECO B netlist edit, routed, GDS, own checks, whole sign-off
+     - ECO B patch at cd513e7
+     - +5.0 (sign-off)
+     - 0
+     - +5.5 (FF, sign-off)
+     - none short at the end
+     - 0
+     - SLVT twins for 16 hold buffers on tight paths: flat passes (+1.4 ps); SIGNOFF OPEN, 28 passed, ir open (tool, 4.22%); make drop passes (1.28%); 175 added, 5 moved
 
 Records
 -------

@@ -54,8 +54,8 @@ clock tree, memories and grid:
 | revision | slice | top | state |
 | --- | --- | --- | --- |
 | base | base | base | signed off as above (run r19) |
-| ECO A | ECO A: packing released, the output writer taking a packed group one instance a cycle, as a netlist edit of run r19's slice (record r20) | the base top, its GDS and views made again over the ECO A slice (`make eco-top`) | slice: `SIGNOFF OPEN gfe_slice_eco_a: 27 passed; open: goals` (the packing rate, 68% against 70%; record r20); top: setup +1.7 ps and hold +5.8 ps with the ECO A slice views, equivalence and the RTL check pass (sign-off groups of record r20), whole run not made |
-| ECO B | base | ECO B: CONTROL's `SKIP` bit and the distributor's pass-over, as a netlist edit of run r19's top (record r21) | slice: the base's run; top: every own check passes but flat timing (-0.01 ps, record r21); its last whole run (record r18, the same patch) passed every check of the design with the drop open, and failed the record check, since it was not made with `--record`; not run again on run r19's base |
+| ECO A | ECO A: packing released, the output writer taking a packed group one instance a cycle, as a netlist edit of run r19's slice (record r20) | the base top, its GDS and views made again over the ECO A slice (`make eco-top`) | slice: `SIGNOFF OPEN gfe_slice_eco_a: 27 passed; open: goals` (the packing rate, 68% against 70%; record r20); top: `SIGNOFF OPEN gfe_top_eco_a: 26 passed; open: ir, levels` (record r22), with setup +1.7 ps and hold +5.8 ps, DRC and LVS passing, the drop open as at the base and the levels check open on the slice's goal; `make drop` passes at 1.28%; every own check passes at both levels but flat timing (-2.5 ps, record r20) |
+| ECO B | base | ECO B: CONTROL's `SKIP` bit and the distributor's pass-over, as a netlist edit of run r19's top, with SLVT hold buffers on its tight paths (record r23) | slice: the base's run; top: `SIGNOFF OPEN gfe_top_eco_b: 28 passed; open: ir` (record r23), with setup +5.0 ps and hold +5.5 ps, DRC, LVS, the frozen check and the levels check passing and the drop open as at the base; `make drop` passes at 1.28%; every own check passes, flat timing included (+1.4 ps setup, +2.0 ps hold) |
 
 The release is not made: `signoff run --release` allows nothing open, and
 the top's drop stays open as a `tool:` item in every revision.
@@ -79,7 +79,7 @@ at freeze, which the locked limits hold as goals:
 
 | target (statement of work) | measured | run |
 | --- | --- | --- |
-| core clock 714 ps at SS, hold at SS and FF | slice: setup +37.1 ps at SS, hold +7.2 ps at FF (sign-off); top: setup +1.7 ps at SS, hold +5.8 ps at FF (sign-off); flat across the hierarchy: setup -1.8 ps at SS from `l2_req0_ready`, hold +1.7 ps at FF on the L2 return data inputs (open) | r19, `make flat` |
+| core clock 714 ps at SS, hold at SS and FF | slice: setup +37.1 ps at SS, hold +7.2 ps at FF (sign-off); top: setup +1.7 ps at SS, hold +5.8 ps at FF (sign-off); flat across the hierarchy: setup -1.8 ps at SS from `l2_req0_ready`, hold +1.7 ps at FF on the L2 return data inputs (open); ECO A revision -2.5 ps (open), ECO B revision +1.4 ps setup and +2.0 ps hold | r19, `make flat`, r20, r23 |
 | ring clock 200 MHz asynchronous, scan shift 100 MHz, modes func and shift | both modes timed at SS, TT and FF; crossings pass at both levels | r19 |
 | port budgets (L2 390/355, draw 320, clusters 285, raster 250, ring 2 ns) | in the constraints, which the flow counts from the registers that sign-off picks; the top's port registers lie within 25.8 ps (SS) and 20.3 ps (FF) of the mean register arrival, against the plan's 30 ps; port skew 25.8 ps (sign-off) | `make portclock`, r19 |
 | outline 2:1, slices in two rows, channels at most 12 um | 832.68 x 416.34 um (2:1), channels at most 12.0 um | floorplan check, r19 |
@@ -95,7 +95,7 @@ at freeze, which the locked limits hold as goals:
 | testbenches, mutants, coverage, four-state check | slice: 11 runs, mutants 96.7% and 100% in control logic, lines 98.7%, branches 98.5%; top: 12 runs, mutants 90% and 95% in control logic, lines 99.2%, branches 98.3%; four-state check passes at both levels | r19 |
 | equivalence of the final netlists with the RTL | both levels proved by the sign-off command, every slice pin compared at the top, and by `make equiv` in CI | r19, CI |
 | scan chains | 8 chains in the slice; at the top 8 on clk through the eight slices and 3,282 to 3,358 of the top's flops after them, plus 1 on ring_clk; the shift simulation passes every chain at both levels | r19 |
-| ECOs: at most 400 cells added or moved, on the frozen clock tree, macros and grid | ECO A: edited into run r19's routed slice with 359 cells added and none moved, proved equal to the patched RTL, setup +1.6 ps at SS and hold +7.2 ps at FF in its whole sign-off run (`SIGNOFF OPEN`, 27 passed); the packing rate of the bench is 68% against the goal of 70% (open); ECO B: laid out again on run r19's top with the same patch, 175 cells added and 5 moved (frozen check), +4.6 ps setup and +5.9 ps hold in the flow (record r21); its last whole run passed every check of the design (record r18) | r20, r21 |
+| ECOs: at most 400 cells added or moved, on the frozen clock tree, macros and grid | ECO A: edited into run r19's routed slice with 359 cells added and none moved, proved equal to the patched RTL, setup +1.6 ps at SS and hold +7.2 ps at FF in its whole sign-off run (`SIGNOFF OPEN`, 27 passed); the packing rate of the bench is 68% against the goal of 70% (open); ECO B: laid out again on run r19's top with the same patch and SLVT hold buffers on its tight paths, 175 cells added and 5 moved (goal 400), 48 resized, setup +5.0 ps at SS and hold +5.5 ps at FF in its whole sign-off run (`SIGNOFF OPEN`, 28 passed, the drop open) | r20, r22, r23 |
 
 LANES is 4, the setting of the sizing parameter whose slice came nearest the
 planned 34,000 cells (record r01), so the block takes 32 16-bit indices a
@@ -112,26 +112,30 @@ routing with sign-off's extractor, fill and GDS at both levels; the top's
 own clock trunk and its balance; spare cells; the slice's sign-off
 (`SIGNOFF PASS`, run r19); the top's sign-off but for the drop item
 (`SIGNOFF OPEN`, run r19); the 8-cycle latency; the top's timing, with the
-L2 channel 1 hold of run r10 c; the hand-off sets of the base and of the
-ECO B revision (`make views`, `make eco-views`); the project's own checks
-(floorplan and SLVT share, four-state, latency, scan shift, port register
-clocks, flat timing, free M7 tracks, slot loop, the top's drop with the
-slices' current on their pins), each seen to fail on a bad input, and run
-on the ECO revisions' final databases; CI through detailed routing at both
-levels; ECO A and ECO B as patches with their tests, and as scripted
-netlist edits of the routed base within their 400 cells (359 cells for ECO A, 180 for ECO B); the ECO A slice's whole sign-off run (`SIGNOFF OPEN`, only its packing rate goal open).
+L2 channel 1 hold of run r10 c; the project's own checks (floorplan and
+SLVT share, four-state, latency, scan shift, port register clocks, flat
+timing, free M7 tracks, slot loop, the top's drop with the slices' current
+on their pins), each seen to fail on a bad input, and run on the ECO
+revisions' final databases; CI through detailed routing at both levels;
+ECO A and ECO B as patches with their tests, and as scripted netlist edits
+of the routed base within their 400 cells; the whole sign-off runs of every
+level of the three revisions (records r19, r20, r22 and r23), each open at
+most on the items below; the hand-off sets of the three revisions
+(`make views`, `make eco-views`).
 
 Open, each in `signoff/pending` with its figure and cause: the top's static
 drop in sign-off (a `tool:` item in every revision, for which `make drop`
-stands in); flat timing, -1.8 ps at the base, -2.5 ps in the ECO A revision
-and -0.01 ps in the ECO B revision, all on the L2 port inputs; ECO A's
-packing rate (68% against its goal of 70%), since a writer that takes one
-instance a cycle cannot beat the base and the combined take that reached
-73% did not fit in 400 cells or in the clock (record r20). Not done: the
-whole sign-off run of the ECO A revision's top (only its timing groups
-ran, record r20) and of the ECO B revision's top with `--record` (record
-r21; its last whole run is record r18's), the ECO A revision's hand-off
-set, and the release, which allows nothing open.
+stands in and passes at 1.28% in each); flat timing at the base (-1.8 ps)
+and in the ECO A revision (-2.5 ps), on `l2_req0_ready` into row 0's
+request port, which the ECO B revision closes with SLVT hold buffers (record
+r23) and which the same step would close in the other two at the cost of
+laying their top out and signing it off again; ECO A's packing rate (68%
+against its goal of 70%), since a writer that takes one instance a cycle
+cannot beat the base and the combined take that reached 73% did not fit in
+400 cells or in the clock (record r20), which also leaves the ECO A
+revision's levels check open. Not done: `make signoff` with the ECO
+revisions in it, from a clean checkout, as one command, and the release,
+which allows nothing open.
 
 ## Building and testing
 
@@ -149,9 +153,14 @@ of every chain, and the equivalence proof of each final netlist. It prints
 
 `make signoff` builds the base revision's levels from a clean checkout to
 GDS, runs the sign-off command on the slice and then on the top, and the
-project's own checks (outside CI; its failures are the next work). It does
-not yet build the ECO revisions, which `make signoff-eco ECO=...` does one
-at a time after it (not yet run as one command). Other targets: `make
+project's own checks, and then does the same for each ECO revision through
+`make signoff-eco ECO=eco_a` and `ECO=eco_b` (outside CI; its failures are
+the next work). It has not yet been run as one command with the ECO
+revisions in it: the base alone took 253 minutes (run r19), each top run
+about 150 minutes, and one top run fits in the machine's memory at a time,
+so the whole target runs longer than a working session. The revisions'
+figures come from their stages and runs made one at a time (records r20 to
+r23). Other targets: `make
 synth place route final LEVEL=gfe_slice` (or `gfe_top`), `make views`
 (the hand-off set in `build/handoff`), `make flat`, `make drop`, `make portclock`, `make slot-loop`, `make free-tracks`, `make model`
 (the Murphi models, outside CI), `make fourstate`, `make latency`, `make
