@@ -128,8 +128,9 @@ drop in sign-off (a `tool:` item in every revision, for which `make drop`
 stands in and passes at 1.28% in each); flat timing at the base (-1.8 ps)
 and in the ECO A revision (-2.5 ps), on `l2_req0_ready` into row 0's
 request port, which the ECO B revision closes with SLVT hold buffers (record
-r23) and which the same step would close in the other two at the cost of
-laying their top out and signing it off again; ECO A's packing rate (68%
+r23); in the ECO A revision's flat timing the same swap on that path gave
++1.07 ps (record r22), and at the base it was not tried in flat timing,
+since either top would have to be laid out and signed off again; ECO A's packing rate (68%
 against its goal of 70%), since a writer that takes one instance a cycle
 cannot beat the base and the combined take that reached 73% did not fit in
 400 cells or in the clock (record r20), which also leaves the ECO A
