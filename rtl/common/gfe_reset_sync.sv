@@ -1,4 +1,4 @@
-// Reset synchronizer that asserts and releases the local reset on clock edges.
+// Reset synchronizer that asserts the local reset at once and releases it on a clock edge.
 module gfe_reset_sync (
   input  logic clk,
   input  logic rst_n,                   // raw, asynchronous to clk
@@ -7,9 +7,14 @@ module gfe_reset_sync (
 
   logic meta;
 
-  always_ff @(posedge clk) begin
-    meta <= rst_n;
-    rst_n_sync <= meta;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta <= 1'b0;
+      rst_n_sync <= 1'b0;
+    end else begin
+      meta <= 1'b1;
+      rst_n_sync <= meta;
+    end
   end
 
 endmodule

@@ -478,7 +478,8 @@ module gfe_assembler
   assign send_prim = credit_ok && prim_ready && !send_vertex;
 
   // OUTPUT REGISTER
-  always_ff @(posedge clk) begin
+  // The link valid clears with the reset itself, as the top's copy does.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clu_valid <= 1'b0;
     end else begin
@@ -510,15 +511,19 @@ module gfe_assembler
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ret_valid <= 1'b0;
-      ret_prims <= '0;
     end else begin
       ret_valid <= drain_done;
-      if (drain_done) begin
-        ret_prims <= 16'(prims);
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ret_prims <= '0;
+    end else if (drain_done) begin
+      ret_prims <= 16'(prims);
     end
   end
 

@@ -23,18 +23,15 @@ module gfe_slot_release (
     if (!rst_n) begin
       state <= WAIT_SCRUB;
       next_slot <= '0;
-      bat_free <= 1'b0;
       bat_free_slot <= '0;
     end else begin
       case (state)
         WAIT_SCRUB: begin
-          bat_free <= 1'b0;
           if (scrub_done) begin
             state <= RETURN_ALL;
           end
         end
         RETURN_ALL: begin
-          bat_free <= 1'b1;
           bat_free_slot <= next_slot;
           next_slot <= next_slot + 3'd1;
           if (next_slot == 3'd7) begin
@@ -42,9 +39,21 @@ module gfe_slot_release (
           end
         end
         default: begin
-          bat_free <= slot_free_valid;
           bat_free_slot <= slot_free_slot;
         end
+      endcase
+    end
+  end
+
+  // The valid clears with the reset itself, as the link valids do.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bat_free <= 1'b0;
+    end else begin
+      case (state)
+        WAIT_SCRUB: bat_free <= 1'b0;
+        RETURN_ALL: bat_free <= 1'b1;
+        default: bat_free <= slot_free_valid;
       endcase
     end
   end

@@ -75,17 +75,25 @@ module gfe_line_skid #(
 
   assign in_ready = ready_free | (ready_last & ~in_valid_q);
 
+  // The two ready registers clear with the reset itself, so that no word is
+  // taken at the edges before the pointers have seen it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
       count <= 2'd0;
-      ready_free <= 1'b0;
-      ready_last <= 1'b0;
     end else begin
       write_pointer <= write_pointer ^ stash;
       read_pointer <= read_pointer ^ pop_entry;
       count <= count_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_free <= 1'b0;
+      ready_last <= 1'b0;
+    end else begin
       ready_free <= enable & ((count_next == 2'd0) | ((count_next == 2'd1) & ~in_ready));
       ready_last <= enable & (count_next == 2'd1) & in_ready;
     end

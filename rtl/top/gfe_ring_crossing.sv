@@ -64,9 +64,13 @@ module gfe_ring_crossing (
   assign idle = ~request & ~acknowledge_ring;
   assign launch = idle & (dirty | ~configured_ring);
 
+  // A ring reset keeps a raised request until the core acknowledges it, since
+  // the core may be working on the copy, and an acknowledge of that copy must
+  // not close a later handshake. A core in reset acknowledges, which also
+  // clears the request at power-up.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      request <= 1'b0;
+      request <= request & ~acknowledge_ring;
       dirty <= 1'b1;
     end else begin
       if (launch) begin
@@ -82,8 +86,8 @@ module gfe_ring_crossing (
     end
   end
 
-  // The copy has no reset, so that a ring reset cannot change it under a
-  // request the core may already be sampling.
+  // The copy has no reset, and loads only while no request is raised, so that
+  // a ring reset cannot change it under a request the core may be sampling.
   always_ff @(posedge ring_clk) begin
     if (launch) begin
       copy_list <= ring_estimate_list;
@@ -93,13 +97,12 @@ module gfe_ring_crossing (
     end
   end
 
-  assign update_pending = dirty | request | acknowledge_ring;
+  assign update_pending = written | dirty | request | acknowledge_ring;
 
   // CORE SIDE
   logic request_core;
-  logic seen_low;
+  logic start;
   logic busy;
-  logic fresh;
 
   gfe_sync request_sync (
     .clk(clk),
@@ -107,35 +110,29 @@ module gfe_ring_crossing (
     .q(request_core)
   );
 
-  // A request already high when the core leaves reset was launched before the
-  // reset. It is acknowledged, but only a request seen to rise afterwards
-  // configures the core, so that no ring write made during the reset is missed.
+  // The core acknowledges while in reset, and after it until the request is
+  // seen low, so that a request launched before the reset is dropped unread
+  // and the next one, taken after the reset, carries the ring's values.
+  assign start = request_core & ~acknowledge & ~busy;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      seen_low <= 1'b0;
       busy <= 1'b0;
-      fresh <= 1'b0;
       take <= 1'b0;
-      acknowledge <= 1'b0;
+      acknowledge <= 1'b1;
       configured <= 1'b0;
       core_reset_flag <= 1'b1;
     end else begin
       core_reset_flag <= 1'b0;
       take <= 1'b0;
-      if (~request_core) begin
-        seen_low <= 1'b1;
-      end
-      if (request_core & ~acknowledge & ~busy) begin
+      if (start) begin
         take <= 1'b1;
         busy <= 1'b1;
-        fresh <= seen_low;
       end
       if (busy & lengths_done) begin
         busy <= 1'b0;
         acknowledge <= 1'b1;
-        if (fresh) begin
-          configured <= 1'b1;
-        end
+        configured <= 1'b1;
       end
       if (acknowledge & ~request_core) begin
         acknowledge <= 1'b0;
@@ -144,7 +141,7 @@ module gfe_ring_crossing (
   end
 
   always_ff @(posedge clk) begin
-    if (request_core & ~acknowledge & ~busy) begin
+    if (start) begin
       estimate_list <= copy_list;
       estimate_strip <= copy_strip;
       estimate_fan <= copy_fan;

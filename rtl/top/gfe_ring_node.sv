@@ -40,7 +40,9 @@ module gfe_ring_node (
   logic [31:0] read_value;
 
   // INPUT REGISTER
-  always_ff @(posedge ring_clk) begin
+  // The valid flops clear with the ring reset itself, so that a flit inside
+  // the node is dropped and none leaves from the reset's first edge.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       in_valid <= 1'b0;
     end else begin
@@ -99,7 +101,7 @@ module gfe_ring_node (
   end
 
   // STAGES TWO TO FOUR
-  always_ff @(posedge ring_clk) begin
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       middle_valid <= 1'b0;
       late_valid <= 1'b0;

@@ -56,13 +56,21 @@ module gfe_send_port #(
       stage_release <= 1'b0;
       taken <= 1'b0;
       stage_write <= 1'b0;
-      out_valid <= 1'b0;
     end else begin
       stage_full <= stage_full_next;
       stage_read <= stage_read ^ take;
       stage_release <= stage_release ^ taken;
       taken <= take;
       stage_write <= stage_write ^ load;
+    end
+  end
+
+  // The valid clears with the reset itself, so that no word leaves at the
+  // edges before the stage has seen it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
       out_valid <= take ? stage_full_next[~stage_read] : stage_full_next[stage_read];
     end
   end

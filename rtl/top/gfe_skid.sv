@@ -38,16 +38,24 @@ module gfe_skid #(
   end
 
   // POINTERS AND READY
+  // Ready clears with the reset itself, so that no word is taken at the
+  // edges before the pointers have seen it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
       count <= 2'd0;
-      in_ready <= 1'b0;
     end else begin
       write_pointer <= write_pointer ^ push;
       read_pointer <= read_pointer ^ pop;
       count <= count_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
       in_ready <= enable & (count_next != 2'd2);
     end
   end

@@ -66,7 +66,8 @@ module gfe_top (
   // synchronized core reset, so that all of them leave reset together. The
   // slices' copies sit beside their reset pins and are fed through one
   // register for each column of slices, so the top's copy goes through a
-  // register as well.
+  // register as well. Every copy is cleared as soon as the synchronizer
+  // asserts, so a reset of any length reaches the logic at its next edge.
   logic core_rst_n_sync;
   logic ring_rst_n_sync;
   logic core_rst_n_early;
@@ -86,12 +87,31 @@ module gfe_top (
     .rst_n_sync(ring_rst_n_sync)
   );
 
-  always_ff @(posedge clk) begin
-    core_rst_n_early <= core_rst_n_sync;
-    core_rst_n <= core_rst_n_early;
-    column_rst_n <= {R{core_rst_n_sync}};
-    for (int n = 0; n < SLICES; n++) begin
-      slice_rst_n[n] <= column_rst_n[n % R];
+  always_ff @(posedge clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      core_rst_n_early <= 1'b0;
+      column_rst_n <= '0;
+    end else begin
+      core_rst_n_early <= 1'b1;
+      column_rst_n <= '1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n_early) begin
+    if (!core_rst_n_early) begin
+      core_rst_n <= 1'b0;
+    end else begin
+      core_rst_n <= 1'b1;
+    end
+  end
+
+  for (genvar n = 0; n < SLICES; n++) begin : slice_reset
+    always_ff @(posedge clk or negedge column_rst_n[n % R]) begin
+      if (!column_rst_n[n % R]) begin
+        slice_rst_n[n] <= 1'b0;
+      end else begin
+        slice_rst_n[n] <= 1'b1;
+      end
     end
   end
 
@@ -267,12 +287,20 @@ module gfe_top (
   assign cluster_credit_pin = {clu7_credit, clu6_credit, clu5_credit, clu4_credit,
                                clu3_credit, clu2_credit, clu1_credit, clu0_credit};
 
-  always_ff @(posedge clk) begin
+  // The link valids clear with the reset itself, so that no flit leaves at
+  // the edges before the logic behind them has seen it.
+  always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cluster_valid <= '0;
-      cluster_credit <= '0;
     end else begin
       cluster_valid <= slice_cluster_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      cluster_credit <= '0;
+    end else begin
       cluster_credit <= cluster_credit_pin;
     end
   end
