@@ -19,8 +19,9 @@ foreach view $::env(GFE_BLOCK_LIBS) {
   read_liberty $view
 }
 
-# DFFHQx4 has no scan twin, so flops stay DFFHQN for the scan swap.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+# DFFHQx4 has no scan twin, so flops stay DFFHQN for the scan swap. The
+# registers that a reset clears at once take DFFASRHQN, off the chains.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $::env(GFE_VT) {
