@@ -19,6 +19,9 @@ set_output_delay {*}$core -max 150 [get_ports {clu_valid clu_data*}]
 set_output_delay {*}$core -min 0 [get_ports {clu_valid clu_data*}]
 
 # Reset, slot release and retirement, inner edge
+# The top's copy of the reset asserts at any time and releases on a clock
+# edge, so its budget times the release, as recovery at the registers that it
+# clears and as setup elsewhere.
 set_input_delay {*}$core -max 150 [get_ports {rst_n slice_id*}]
 set_input_delay {*}$core -min 0 [get_ports {rst_n slice_id*}]
 set_output_delay {*}$core -max 150 [get_ports {bat_free* ret_*}]

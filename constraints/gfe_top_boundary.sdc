@@ -59,12 +59,14 @@ set_output_delay {*}$ring -max 2000 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
 
 # Asynchronous resets
-# rst_n and ring_rst_n assert at any time and enter two-stage synchronizers in
-# their own domain, so they have no port budget. Each is bounded to one core
-# period from the pin to the first stage instead, with no hold check; the zero
-# input delay only names its clock, and counts from the clock's edge at the
-# source rather than from the registers' mean arrival, so that the bound
-# holds the wire from the pin alone.
+# rst_n and ring_rst_n assert at any time and clear two-stage synchronizers in
+# their own domain at once, which release on that domain's clock, so the pins
+# have no port budget. Each is bounded to one core period from the pin to the
+# synchronizer's clear pins instead, with no removal check; the zero input
+# delay only names its clock, and counts from the clock's edge at the source
+# rather than from the registers' mean arrival, so that the bound holds the
+# wire from the pin alone. Release is timed from the synchronizers as
+# recovery and removal at every register that the reset clears.
 set_input_delay -clock clk -max 0 [get_ports rst_n]
 set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_input_delay -clock ring_clk -max 0 [get_ports ring_rst_n]

@@ -37,10 +37,12 @@ set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # Asynchronous resets
-# As in the functional mode, rst_n and ring_rst_n enter two-stage
+# As in the functional mode, rst_n and ring_rst_n clear two-stage
 # synchronizers at any time, so each is bounded to one core period from the
-# pin to the first stage with no hold check; the zero input delay only names
-# its clock.
+# pin to their clear pins with no removal check; the zero input delay only
+# names its clock. The registers that a reset clears have no scan twin and
+# stay off the chains, and a scan flop takes scan_in whatever the reset, so
+# a reset during shift clears those registers and leaves the chains intact.
 set_input_delay -clock clk -max 0 [get_ports rst_n]
 set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_input_delay -clock ring_clk -max 0 [get_ports ring_rst_n]

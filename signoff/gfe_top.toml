@@ -62,7 +62,7 @@ reason = "bit 0 of a draw's base address; the base is a multiple of the index si
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each raw reset asserts at any time and enters a two-stage synchronizer in its own domain (core_reset_sync, ring_reset_sync)"
+reason = "each raw reset clears a two-stage synchronizer in its own domain at any time (core_reset_sync, ring_reset_sync), which releases on that domain's clock"
 
 # RING TO CORE
 [[crossing]]
