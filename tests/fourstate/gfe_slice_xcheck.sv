@@ -322,7 +322,8 @@ module gfe_slice_xcheck;
 
   // RUN
   // The design starts with every register and memory unknown. Before the first
-  // edge an output must be unknown, or the run is not a four-state one.
+  // edge an output that no reset clears must be unknown, or the run is not a
+  // four-state one. The valid outputs clear with the reset itself.
   initial begin
     logic started_unknown;
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -340,7 +341,7 @@ module gfe_slice_xcheck;
     scan_en = 1'b0;
     scan_in = '0;
     #(period_ns / 4.0);
-    started_unknown = $isunknown({bat_free, clu_valid, ret_valid});
+    started_unknown = $isunknown({bat_free_slot, clu_data, ret_prims});
     if (!started_unknown) begin
       $display("the outputs were known before reset, so the run did not start unknown");
       errors++;

@@ -370,7 +370,8 @@ module gfe_top_xcheck;
 
   // RUN
   // The design starts with every register and memory unknown. Before the first
-  // edge an output must be unknown, or the run is not a four-state one.
+  // edge an output that no reset clears must be unknown, or the run is not a
+  // four-state one. The valid outputs clear with the reset itself.
   initial begin
     logic started_unknown;
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -388,7 +389,7 @@ module gfe_top_xcheck;
     scan_en = 1'b0;
     scan_in = '0;
     #(period_ns / 4.0);
-    started_unknown = $isunknown({clu_valid, rast_valid, draw_ready, ring_out_valid});
+    started_unknown = $isunknown({clu_data, rast_data, ring_out_data});
     if (!started_unknown) begin
       $display("the outputs were known before reset, so the run did not start unknown");
       errors++;
