@@ -329,7 +329,7 @@ testbench of the slice drives them directly.
    * - ``clk``, ``rst_n``
      - in
      - 1, 1
-     - core clock and the top's synchronized reset, active low, sampled at ``clk``
+     - core clock and the top's copy of the core reset, active low, which asserts at any time and releases on a ``clk`` edge
    * - ``slice_id``
      - in
      - 3
@@ -499,5 +499,7 @@ Where requests meet
      - released in issue order only
    * - a ring write while the core is in reset
      - taken by the core after its reset ends
+   * - a ring reset while an update is on its way to the core
+     - the core may take that update; the reset values follow as one update after the reset
    * - a draw command and a ring update in the same cycle
      - the draw uses the values in force before the update

@@ -354,9 +354,13 @@ Core reset (``rst_n`` alone)
 ``rst_n`` resets the whole core clock domain of the chip, so the L2 channels
 and the cluster receivers reset with the block, and no return or credit from
 before the reset arrives after it. The block synchronizes ``rst_n`` at the top
-and drives a registered copy to every slice. While the synchronized reset is
-asserted every valid output is low, every ready output is low, and every
-batch, line, flit and record in flight is dropped. After the reset:
+and drives a registered copy to every slice. The synchronizer and the copies
+clear as soon as ``rst_n`` falls and release on ``clk`` edges, so a pulse
+that falls and rises between two edges resets the block as a long reset
+does. The registers behind every valid and ready output clear with them, so
+these outputs are low from the first ``clk`` edge after ``rst_n`` falls until
+the logic leaves reset, and no port takes a transfer meanwhile. Every batch,
+line, flit and record in flight is dropped. After the reset:
 
 - the slices write their tags invalid and then return their eight slots;
 - the credit counters hold 16 credits for each cluster;
@@ -371,11 +375,16 @@ batch, line, flit and record in flight is dropped. After the reset:
 Ring reset (``ring_rst_n`` alone)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ring registers return to their reset values, a flit inside the block's
-ring nodes is dropped, and ``ring_out_valid`` stays low during the reset.
-After it the ring side sends its reset values to the core as one update. The
-core carries on with its draws throughout. A draw decoded after the update
-uses the reset values.
+``ring_rst_n`` is synchronized as ``rst_n`` is, on ``ring_clk``. The ring
+registers return to their reset values, a flit inside the block's ring nodes
+is dropped, and ``ring_out_valid`` is low from the first ``ring_clk`` edge
+after ``ring_rst_n`` falls. Flits on ``ring_in`` at the first two ``ring_clk``
+edges after ``ring_rst_n`` rises are dropped, and the third edge takes one
+(the fourth, if ``ring_rst_n`` rises within a setup time of an edge). An
+update that the core has been asked to take when the reset begins is
+finished first. After the reset the ring side sends its reset values to the
+core as one update. The core carries on with its draws throughout. A draw
+decoded after the update uses the reset values.
 
 Errors
 ------
