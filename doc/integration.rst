@@ -54,8 +54,11 @@ Clocks and resets
   file beside each Liberty view.
 - ``ring_clk`` (200 MHz) is asynchronous to ``clk``. The ring ports have
   2 ns budgets on ``ring_clk``.
-- ``rst_n`` and ``ring_rst_n`` may be asserted at any time and are
-  synchronized inside the block, each in its own domain. ``rst_n`` must reset
+- ``rst_n`` and ``ring_rst_n`` may be asserted at any time and for any
+  length, and are synchronized inside the block, each in its own domain. The
+  synchronizers clear at once and release on their own clock, so the block's
+  valid and ready outputs are low from the first edge after a reset falls.
+  ``rst_n`` must reset
   the whole core clock domain of the chip at once: the L2 channels and the
   cluster receivers must reset with the block, because the block forgets
   every request and credit.
