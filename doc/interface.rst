@@ -176,7 +176,7 @@ Header flit (kind 1):
      - draw tag
    * - 177:176
      - ``topology``
-     - as in the draw command
+     - the topology used (a draw's 3 is sent as 0)
    * - 175
      - ``parity``
      - 1 when the first triangle of the batch is odd in its strip (winding flipped)
@@ -216,6 +216,9 @@ Primitive flit (kind 3): bits 189:185 hold the number of valid codes (1 to
 of each instance start a new flit, and a flit is sent partly filled only at
 the end of an instance or batch. The code stream of an instance is its carried start codes (slot 0, then
 slot 1) followed by one code for each own index in draw order.
+
+Bits 177:160 of a vertex flit and bits 175:168 of a primitive flit are
+reserved, and so are the entries and codes beyond a flit's count.
 
 Within each instance, a list makes one triangle of each three codes in turn,
 and drops a last one or two codes. A strip makes triangle t of a run of codes
@@ -270,7 +273,8 @@ data. The block answers to block number ``0x21``. Every flit that enters
 leaves ``ring_out`` four ``ring_clk`` cycles later, in order. A write to this
 block is performed and passed on unchanged. A read of this block leaves as a
 read reply with the register's value in its data field. A read of an address
-that this block does not have returns 0. Flits for other blocks pass unchanged.
+that this block does not have returns 0. Flits for other blocks pass unchanged,
+and so do flits for this block with operation 0 or 3, which change no register.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +295,7 @@ that this block does not have returns 0. Flits for other blocks pass unchanged.
    * - 0x02
      - ``EST_LIST``
      - 32
-     - bits 7:0: estimated unique vertices per index of a list, in 1/128 units (1 to 255; 0 is taken as 1)
+     - bits 7:0: estimated unique vertices per index of a list, in 1/128 units (1 to 255; 0 is taken as 1 but reads back as 0)
    * - 0x03
      - ``EST_STRIP``
      - 128
@@ -303,7 +307,7 @@ that this block does not have returns 0. Flits for other blocks pass unchanged.
    * - 0x05
      - ``VERT_BUDGET``
      - 96
-     - bits 7:0: estimated unique vertices a batch should hold (1 to 255; 0 is taken as 1)
+     - bits 7:0: estimated unique vertices a batch should hold (1 to 255; 0 is taken as 1 but reads back as 0)
    * - 0x06
      - ``STATUS``
      - 0

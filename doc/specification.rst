@@ -27,9 +27,10 @@ one slice, and batches are issued to the slices in strict round-robin order:
 batch k after reset goes to slice k mod 8. The distributor waits for the next
 slice in turn when that slice has no free batch-buffer slot, when the credit
 counter of its cluster is 0, or when the scoreboard's order queue is full.
-The credit counters stand beside the cluster ports, so the distributor sees
-each count a few cycles late. That only delays an issue, because each slice
-keeps its own count for the link.
+The credit counters stand beside the cluster ports, so the count that the
+distributor acts on in cycle t covers the flits sent at the cluster pins up to
+cycle t - 3 and the credits returned there up to cycle t - 4. That only delays
+an issue, because each slice keeps its own count for the link.
 
 Let s be the index size (2 or 4 bytes), P = 64/s the indices in a line, and
 C = 512/s the indices that a slot holds (256, or 128 when wide). The batch
@@ -59,12 +60,12 @@ A draw of m > 1 instances whose indices fit one slot (count <= 255 and
 o + count <= C) is loaded once into each slice that takes part, and replayed
 there. It is cut into runs of r = floor(255 / count) instances (r at most
 255), run j holding instances j x r onwards, at most r of them. Each run is
-one batch, so its replayed indices count toward the 255 slots. The runs go to
-the slices in round-robin order like other batches. A slice's first run of the
-draw loads the slot, a later run replays it (``replay`` set), and every run
-but a slice's last one keeps the slot (``keep`` set). The lines are fetched
-once for each row that takes part, and each line is written into every slice
-of that row that has a first run.
+one batch, whatever the batch length L, so its replayed indices count toward
+the 255 slots. The runs go to the slices in round-robin order like other
+batches. A slice's first run of the draw loads the slot, a later run replays
+it (``replay`` set), and every run but a slice's last one keeps the slot
+(``keep`` set). The lines are fetched once for each row that takes part, and
+each line is written into every slice of that row that has a first run.
 
 A draw of m > 1 instances that does not fit one slot is cut instance by
 instance, each instance as a draw of its own with ``first_instance`` set.
@@ -306,13 +307,14 @@ Rates
 The full rate is 8 x ``LANES`` indices a clock, 32 at ``LANES`` = 4 (64 at
 8). With 16-bit indices each L2 channel delivers up to 32 indices a clock,
 twice one row's share at 4 lanes. With 32-bit indices the two channels
-deliver 32 indices a clock, the full rate at 4 lanes. The cluster link moves
-one flit a clock. A 192-index batch of a 16-bit list of a wide regular grid
-mesh holds about 66 vertices and needs 1 header, 7 vertex and 10 primitive
-flits, 18 flits in the 48 cycles that 4 lanes take to resolve it, so the
-link keeps up with room to spare. A 16-bit strip or fan without reuse needs
-0.4 vertex flits and 0.2 primitive flits a clock at 4 lanes, so the link
-keeps up with it too.
+deliver 32 indices a clock, the full rate at 4 lanes. The statement of work
+sets its rate target in 16-bit indices only, and 32-bit draws have none. The
+cluster link moves one flit a clock. A 192-index batch of a 16-bit list of a
+wide regular grid mesh holds about 66 vertices and needs 1 header, 7 vertex
+and 10 primitive flits, 18 flits in the 48 cycles that 4 lanes take to
+resolve it, so the link keeps up with room to spare. A 16-bit strip or fan
+without reuse needs 0.4 vertex flits and 0.2 primitive flits a clock at 4
+lanes, so the link keeps up with it too.
 
 Strips and fans are bound by their batches in flight instead. A strip or fan
 batch that is continued keeps its load-table entry until the start-state
@@ -326,7 +328,8 @@ cycles) took the testbench's figures from 61% and 63% to 72% and 75%, but
 costs about 3,500 flops at the top, so the base revision keeps the bound.
 The rates that the testbench measures are in the README. Its strip and fan
 figures count the fill and drain of one draw, which takes them below the
-75% bound.
+75% bound. Counted in the same way, a line-aligned 32-bit grid list of 15,000
+indices reaches 87% in the top testbench.
 
 Margins
 ~~~~~~~
