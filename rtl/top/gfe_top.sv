@@ -65,13 +65,18 @@ module gfe_top (
   // The top's logic and each slice take their own registered copy of the
   // synchronized core reset, so that all of them leave reset together. The
   // slices' copies sit beside their reset pins and are fed through one
-  // register for each column of slices, so the top's copy goes through a
-  // register as well. Every copy is cleared as soon as the synchronizer
-  // asserts, so a reset of any length reaches the logic at its next edge.
+  // register for each column of slices, so the top's copies go through a
+  // register as well. The top has one copy for the west region, one for each
+  // row bus and one for the east region, and the registers beside each slice
+  // and its cluster port take the slice's. Every copy is cleared as soon as
+  // the synchronizer asserts, so a reset of any length reaches the logic at
+  // its next edge.
   logic core_rst_n_sync;
   logic ring_rst_n_sync;
   logic core_rst_n_early;
   logic core_rst_n;
+  logic [1:0] bus_rst_n;
+  logic east_rst_n;
   logic [R-1:0] column_rst_n;
   logic [SLICES-1:0] slice_rst_n;
 
@@ -100,8 +105,12 @@ module gfe_top (
   always_ff @(posedge clk or negedge core_rst_n_early) begin
     if (!core_rst_n_early) begin
       core_rst_n <= 1'b0;
+      bus_rst_n <= '0;
+      east_rst_n <= 1'b0;
     end else begin
       core_rst_n <= 1'b1;
+      bus_rst_n <= '1;
+      east_rst_n <= 1'b1;
     end
   end
 
@@ -224,14 +233,22 @@ module gfe_top (
   logic [SLICES-1:0] slice_cluster_valid;
   logic [gfe_pkg::FLIT_BITS-1:0] slice_cluster_data [SLICES];
 
+  for (genvar n = 0; n < SLICES; n++) begin : near
+    always_ff @(posedge clk) begin
+      if (!slice_rst_n[n]) begin
+        free_near[n] <= 1'b0;
+        retired_near[n] <= 1'b0;
+      end else begin
+        free_near[n] <= slice_free[n];
+        retired_near[n] <= slice_retired[n];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      free_near <= '0;
-      retired_near <= '0;
       slot_freed <= '0;
     end else begin
-      free_near <= slice_free;
-      retired_near <= slice_retired;
       slot_freed <= free_near;
     end
   end
@@ -248,7 +265,7 @@ module gfe_top (
       logic [gfe_pkg::PRIM_COUNT_BITS-1:0] prims_middle;
 
       always_ff @(posedge clk) begin
-        if (!core_rst_n) begin
+        if (!east_rst_n) begin
           valid_middle <= 1'b0;
           retired[n] <= 1'b0;
         end else begin
@@ -263,7 +280,7 @@ module gfe_top (
       end
     end else begin : east
       always_ff @(posedge clk) begin
-        if (!core_rst_n) begin
+        if (!east_rst_n) begin
           retired[n] <= 1'b0;
         end else begin
           retired[n] <= retired_near[n];
@@ -289,19 +306,21 @@ module gfe_top (
 
   // The link valids clear with the reset itself, so that no flit leaves at
   // the edges before the logic behind them has seen it.
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      cluster_valid <= '0;
-    end else begin
-      cluster_valid <= slice_cluster_valid;
+  for (genvar n = 0; n < SLICES; n++) begin : link
+    always_ff @(posedge clk or negedge slice_rst_n[n]) begin
+      if (!slice_rst_n[n]) begin
+        cluster_valid[n] <= 1'b0;
+      end else begin
+        cluster_valid[n] <= slice_cluster_valid[n];
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      cluster_credit <= '0;
-    end else begin
-      cluster_credit <= cluster_credit_pin;
+    always_ff @(posedge clk) begin
+      if (!slice_rst_n[n]) begin
+        cluster_credit[n] <= 1'b0;
+      end else begin
+        cluster_credit[n] <= cluster_credit_pin[n];
+      end
     end
   end
 
@@ -312,7 +331,7 @@ module gfe_top (
   for (genvar n = 0; n < SLICES; n++) begin : credit
     gfe_credit_counter counter (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(slice_rst_n[n]),
       .sent(cluster_valid[n]),
       .returned(cluster_credit[n]),
       .credits(credits[n])
@@ -490,7 +509,7 @@ module gfe_top (
 
     gfe_row_bus bus (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(bus_rst_n[r]),
       .beat_valid(beat_valid),
       .beat_dest(beat_dest),
       .beat_slot(beat_slot),
@@ -529,7 +548,7 @@ module gfe_top (
   // Issued records cross the die to the east region, and releases come back,
   // through two registers each way.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!east_rst_n) begin
       order_push_stage <= 2'b00;
       release_stage <= 2'b00;
     end else begin
@@ -545,7 +564,7 @@ module gfe_top (
 
   gfe_scoreboard scoreboard (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(east_rst_n),
     .push(order_push_stage[1]),
     .push_record(order_stage[1]),
     .released(order_released),
