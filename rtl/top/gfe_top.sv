@@ -67,10 +67,10 @@ module gfe_top (
   // slices' copies sit beside their reset pins and are fed through one
   // register for each column of slices, so the top's copies go through a
   // register as well. The top has one copy for the west region, one for each
-  // row bus and one for the east region, and the registers beside each slice
-  // and its cluster port take the slice's. Every copy is cleared as soon as
-  // the synchronizer asserts, so a reset of any length reaches the logic at
-  // its next edge.
+  // row bus, one for the scoreboard, and one for each slice's cluster port
+  // and output registers, fed like the slice's. Every copy is cleared
+  // as soon as the synchronizer asserts, so a reset of any length reaches the
+  // logic at its next edge.
   logic core_rst_n_sync;
   logic ring_rst_n_sync;
   logic core_rst_n_early;
@@ -79,6 +79,7 @@ module gfe_top (
   logic east_rst_n;
   logic [R-1:0] column_rst_n;
   logic [SLICES-1:0] slice_rst_n;
+  logic [SLICES-1:0] link_rst_n;
 
   gfe_reset_sync core_reset_sync (
     .clk(clk),
@@ -118,8 +119,10 @@ module gfe_top (
     always_ff @(posedge clk or negedge column_rst_n[n % R]) begin
       if (!column_rst_n[n % R]) begin
         slice_rst_n[n] <= 1'b0;
+        link_rst_n[n] <= 1'b0;
       end else begin
         slice_rst_n[n] <= 1'b1;
+        link_rst_n[n] <= 1'b1;
       end
     end
   end
@@ -235,7 +238,7 @@ module gfe_top (
 
   for (genvar n = 0; n < SLICES; n++) begin : near
     always_ff @(posedge clk) begin
-      if (!slice_rst_n[n]) begin
+      if (!link_rst_n[n]) begin
         free_near[n] <= 1'b0;
         retired_near[n] <= 1'b0;
       end else begin
@@ -265,7 +268,7 @@ module gfe_top (
       logic [gfe_pkg::PRIM_COUNT_BITS-1:0] prims_middle;
 
       always_ff @(posedge clk) begin
-        if (!east_rst_n) begin
+        if (!link_rst_n[n]) begin
           valid_middle <= 1'b0;
           retired[n] <= 1'b0;
         end else begin
@@ -280,7 +283,7 @@ module gfe_top (
       end
     end else begin : east
       always_ff @(posedge clk) begin
-        if (!east_rst_n) begin
+        if (!link_rst_n[n]) begin
           retired[n] <= 1'b0;
         end else begin
           retired[n] <= retired_near[n];
@@ -307,8 +310,8 @@ module gfe_top (
   // The link valids clear with the reset itself, so that no flit leaves at
   // the edges before the logic behind them has seen it.
   for (genvar n = 0; n < SLICES; n++) begin : link
-    always_ff @(posedge clk or negedge slice_rst_n[n]) begin
-      if (!slice_rst_n[n]) begin
+    always_ff @(posedge clk or negedge link_rst_n[n]) begin
+      if (!link_rst_n[n]) begin
         cluster_valid[n] <= 1'b0;
       end else begin
         cluster_valid[n] <= slice_cluster_valid[n];
@@ -316,7 +319,7 @@ module gfe_top (
     end
 
     always_ff @(posedge clk) begin
-      if (!slice_rst_n[n]) begin
+      if (!link_rst_n[n]) begin
         cluster_credit[n] <= 1'b0;
       end else begin
         cluster_credit[n] <= cluster_credit_pin[n];
@@ -331,7 +334,7 @@ module gfe_top (
   for (genvar n = 0; n < SLICES; n++) begin : credit
     gfe_credit_counter counter (
       .clk(clk),
-      .rst_n(slice_rst_n[n]),
+      .rst_n(link_rst_n[n]),
       .sent(cluster_valid[n]),
       .returned(cluster_credit[n]),
       .credits(credits[n])
