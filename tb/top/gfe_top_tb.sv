@@ -6,11 +6,30 @@ module gfe_top_tb;
   import gfe_ref_pkg::*;
 
   localparam int RING_LATENCY = 4;              // ring_clk cycles from ring_in to ring_out
-  localparam int RESET_SETTLE = 8;              // clk edges after rst_n falls before outputs must be quiet
+  localparam int RESET_SETTLE = 8;              // clk edges of the power-up reset before outputs must be quiet
   localparam int RELEASE_QUIET = 2;             // clk edges after rst_n rises that still show reset
-  localparam int RING_RESET_SETTLE = 6;
+  localparam int RING_RESET_SETTLE = 6;         // the same for ring_out_valid, in ring edges
   localparam int RING_RELEASE_LOOSE = 3;        // ring edges after ring_rst_n rises whose flits may be dropped
   localparam int IDLE_LIMIT = 4000;             // cycles without progress before the watchdog fires
+
+  // RESET SPACINGS
+  // Both resets with the core released first, {clk edges from a ring edge to the fall of
+  // rst_n, ring_rst_n after rst_n falls, rst_n low}, in clk cycles: 12 of the 1,092
+  // combinations of 0-6, 0-11 and 10-22.
+  localparam int BOTH_RESETS = 12;
+  localparam int BOTH_RESET_SPACINGS [BOTH_RESETS][3] = '{
+    '{0, 0, 10}, '{1, 2, 22}, '{2, 4, 15}, '{3, 5, 19}, '{4, 6, 12}, '{5, 3, 21}, '{0, 8, 14}, '{1, 7, 11},
+    '{6, 9, 16}, '{5, 10, 18}, '{4, 11, 13}, '{3, 11, 20}
+  };
+  // A ring reset after a write, {ring cycles after the write leaves ring_out, ring cycles
+  // held}: 9 of the 63 pairs of 0-8 and 1-7.
+  localparam int WRITE_RESETS = 9;
+  localparam int WRITE_RESET_SPACINGS [WRITE_RESETS][2] = '{
+    '{0, 5}, '{1, 2}, '{2, 3}, '{3, 1}, '{4, 1}, '{5, 1}, '{6, 7}, '{7, 6}, '{8, 4}
+  };
+  // A ring reset of 5 ring cycles after a core reset, in clk cycles after rst_n rises: 3 of 0-16.
+  localparam int CORE_RING_RESETS = 3;
+  localparam int CORE_RING_DELAYS [CORE_RING_RESETS] = '{0, 8, 16};
 
   localparam bit [6:0] REG_ID = 7'h00;
   localparam bit [6:0] REG_CONTROL = 7'h01;
@@ -205,9 +224,16 @@ module gfe_top_tb;
   longint total_replayed = 0;
 
   // CORE RESET TRACKING
+  // A clk edge is in reset when rst_n is low at it or has fallen since the edge before,
+  // because the reset asserts without waiting for the clock.
   int core_low_edges = 0;
   int core_high_edges = 0;
   bit core_was_reset = 1'b0;
+  bit core_started = 1'b0;                      // out of the power-up reset
+  bit core_reset_edge = 1'b0;
+  int core_reset_falls = 0;
+  int core_reset_falls_seen = 0;
+  bit ring_holds_draws = 1'b0;                  // the core must wait for the ring to leave reset
 
   // RATE WINDOW
   longint window_indices = 0;
@@ -226,6 +252,10 @@ module gfe_top_tb;
   bit [31:0] ring_in_status_value = '0;
   int ring_low_edges = 0;
   int ring_high_edges = 0;
+  bit ring_started = 1'b0;
+  bit ring_reset_edge = 1'b0;
+  int ring_reset_falls = 0;
+  int ring_reset_falls_seen = 0;
   longint ring_replies = 0;
   bit ring_send_in_reset = 1'b0;
   bit [31:0] ring_last_reply = '0;
@@ -245,10 +275,13 @@ module gfe_top_tb;
   end
 
   // REPORTING
+  string step = "";                             // the part of the test in progress, for the messages
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 12)
-      $display("BENCH FAIL test=%s seed=%0d cycle=%0d: %s", test_name, seed, cycle, message);
+      $display("BENCH FAIL test=%s seed=%0d cycle=%0d: %s%s", test_name, seed, cycle, step == "" ? "" : {step, ": "},
+               message);
   endfunction
 
   final begin
@@ -351,27 +384,32 @@ module gfe_top_tb;
   endfunction
 
   // QUIET OUTPUTS IN RESET
+  // Every later reset is checked from its first edge. The power-up reset is given a few
+  // edges, because the registers start unknown until the reset has reached them.
   function automatic void check_quiet();
-    bit quiet;
-    quiet = (!rst_n && core_low_edges >= RESET_SETTLE) || (rst_n && core_was_reset && core_high_edges <= RELEASE_QUIET);
-    if (!quiet)
+    string when;
+    if (core_reset_edge && (core_started || core_low_edges >= RESET_SETTLE))
+      when = $sformatf("at clk edge %0d of a core reset", core_low_edges);
+    else if (!core_reset_edge && core_was_reset && core_high_edges <= RELEASE_QUIET)
+      when = $sformatf("at clk edge %0d after a core reset", core_high_edges);
+    else
       return;
     if (l2_req_valid !== 2'b00)
-      fail($sformatf("l2_req_valid %b in reset", l2_req_valid));
+      fail($sformatf("l2_req_valid %b %s", l2_req_valid, when));
     if (l2_ret_ready !== 2'b00)
-      fail($sformatf("l2_ret_ready %b in reset", l2_ret_ready));
+      fail($sformatf("l2_ret_ready %b %s", l2_ret_ready, when));
     if (draw_ready !== 1'b0)
-      fail($sformatf("draw_ready %b in reset", draw_ready));
+      fail($sformatf("draw_ready %b %s", draw_ready, when));
     if (clu_valid !== '0)
-      fail($sformatf("clu_valid %b in reset", clu_valid));
+      fail($sformatf("clu_valid %b %s", clu_valid, when));
     if (rast_valid !== 1'b0)
-      fail($sformatf("rast_valid %b in reset", rast_valid));
+      fail($sformatf("rast_valid %b %s", rast_valid, when));
   endfunction
 
   // RASTER SINK
   function automatic void serve_raster();
     next_rast_ready = 1'b0;
-    if (!rst_n)
+    if (core_reset_edge)
       return;
     if (rast_valid === 1'b1) begin
       if (expected_records.size() == 0) begin
@@ -406,7 +444,7 @@ module gfe_top_tb;
   // CLUSTER RECEIVERS
   function automatic void serve_clusters();
     next_clu_credit = '0;
-    if (!rst_n)
+    if (core_reset_edge)
       return;
     for (int n = 0; n < SLICES; n++) begin
       if (clu_valid[n] === 1'b1) begin
@@ -472,7 +510,7 @@ module gfe_top_tb;
     next_l2_req_ready[r] = 1'b0;
     next_l2_ret_valid[r] = 1'b0;
     next_l2_ret_data[r] = l2_ret_data[r];
-    if (!rst_n)
+    if (core_reset_edge)
       return;
 
     // requests
@@ -524,7 +562,7 @@ module gfe_top_tb;
       return_cycles.push_back(cycle);
       return_times.push_back($realtime);
       last_progress_cycle = cycle;
-    end else if (rst_n && core_high_edges > RELEASE_QUIET && $isunknown(l2_ret_ready[r])) begin
+    end else if (!core_reset_edge && core_high_edges > RELEASE_QUIET && $isunknown(l2_ret_ready[r])) begin
       fail($sformatf("l2_ret%0d_ready is %b", r, l2_ret_ready[r]));
     end
 
@@ -549,14 +587,14 @@ module gfe_top_tb;
       if (draw_queue.size() > 0) begin
         bit [DRAW_BITS-1:0] command;
         command = draw_queue.pop_front();
-        if (rst_n) begin
+        if (!core_reset_edge) begin
           accept_draw(command);
           draws_accepted++;
           last_accept_cycle = cycle;
           last_progress_cycle = cycle;
         end
       end
-    end else if (rst_n && core_high_edges > RELEASE_QUIET && $isunknown(draw_ready)) begin
+    end else if (!core_reset_edge && core_high_edges > RELEASE_QUIET && $isunknown(draw_ready)) begin
       fail($sformatf("draw_ready is %b", draw_ready));
     end
 
@@ -572,8 +610,13 @@ module gfe_top_tb;
   endfunction
 
   // CORE-SIDE MONITOR
+  always @(negedge rst_n)
+    core_reset_falls++;
+
   always @(posedge clk) begin
-    if (!rst_n) begin
+    core_reset_edge = !rst_n || core_reset_falls != core_reset_falls_seen;
+    core_reset_falls_seen = core_reset_falls;
+    if (core_reset_edge) begin
       core_low_edges++;
       core_high_edges = 0;
       core_was_reset = 1'b1;
@@ -582,16 +625,19 @@ module gfe_top_tb;
     end else begin
       core_high_edges++;
       core_low_edges = 0;
+      core_started = 1'b1;
     end
 
     check_quiet();
+    if (ring_holds_draws && !core_reset_edge && core_high_edges > RELEASE_QUIET && draw_ready === 1'b1)
+      fail($sformatf("draw_ready high %0d cycles after a core reset, with ring_rst_n still low", core_high_edges));
     serve_raster();
     serve_clusters();
     serve_l2(0);
     serve_l2(1);
     serve_draws();
 
-    if (!rst_n || !core_busy())
+    if (core_reset_edge || !core_busy())
       last_progress_cycle = cycle;
     if (cycle - last_progress_cycle > IDLE_LIMIT) begin
       fail($sformatf("no progress for %0d cycles: %0d draws queued, %0d records and %0d lines due", IDLE_LIMIT,
@@ -656,9 +702,15 @@ module gfe_top_tb;
   endfunction
 
   // RING DRIVER AND MONITOR
+  // The ring master resets with the block, at the first ring edge after ring_rst_n falls.
+  always @(negedge ring_rst_n)
+    ring_reset_falls++;
+
   always @(posedge ring_clk) begin
     ring_expect_t entry;
-    if (!ring_rst_n) begin
+    ring_reset_edge = !ring_rst_n || ring_reset_falls != ring_reset_falls_seen;
+    ring_reset_falls_seen = ring_reset_falls;
+    if (ring_reset_edge) begin
       ring_low_edges++;
       ring_high_edges = 0;
       if (ring_low_edges == 1) begin
@@ -669,10 +721,11 @@ module gfe_top_tb;
     end else begin
       ring_high_edges++;
       ring_low_edges = 0;
+      ring_started = 1'b1;
     end
 
     // A flit that enters during the reset is dropped and changes no register.
-    if (ring_rst_n) begin
+    if (!ring_reset_edge) begin
       entry = ring_expect(ring_in_valid, ring_in_data, ring_in_status_mask, ring_in_status_value);
       entry.loose = ring_high_edges <= RING_RELEASE_LOOSE;
     end else begin
@@ -683,9 +736,9 @@ module gfe_top_tb;
     if (ring_history.size() > RING_LATENCY) begin
       ring_expect_t due;
       due = ring_history.pop_front();
-      if (!ring_rst_n) begin
-        if (ring_low_edges >= RING_RESET_SETTLE && ring_out_valid !== 1'b0)
-          fail($sformatf("ring_out_valid is %b in ring reset", ring_out_valid));
+      if (ring_reset_edge) begin
+        if ((ring_started || ring_low_edges >= RING_RESET_SETTLE) && ring_out_valid !== 1'b0)
+          fail($sformatf("ring_out_valid is %b at ring edge %0d of a ring reset", ring_out_valid, ring_low_edges));
       end else if (ring_out_valid === 1'b1) begin
         if (!due.valid)
           fail($sformatf("ring_out flit %h with none due", ring_out_data));
@@ -704,7 +757,7 @@ module gfe_top_tb;
       end
     end
 
-    if ((ring_rst_n || ring_send_in_reset) && ring_tx.size() > 0 && !chance(ring_gap_pct)) begin
+    if ((!ring_reset_edge || ring_send_in_reset) && ring_tx.size() > 0 && !chance(ring_gap_pct)) begin
       ring_send_t item;
       item = ring_tx.pop_front();
       ring_in_valid <= 1'b1;
@@ -797,6 +850,17 @@ module gfe_top_tb;
       @(negedge clk);
   endtask
 
+  task automatic wait_idle_within(int limit);
+    longint start;
+    start = cycle;
+    @(negedge clk);
+    while (core_busy() && cycle - start < longint'(limit))
+      @(negedge clk);
+    if (core_busy())
+      fail($sformatf("not done %0d cycles later: %0d draws queued, %0d records and %0d lines due", limit,
+                     draw_queue.size(), expected_records.size(), pending_line_count));
+  endtask
+
   // Writes go out when the core is idle, so that no draw is decoded during the handshake.
   task automatic set_config(int est_list, int est_strip, int est_fan, int vert_budget);
     wait_idle();
@@ -830,6 +894,23 @@ module gfe_top_tb;
   task automatic ring_reset_release();
     @(negedge ring_clk);
     #(real'(random_range(0, 240)) / 100.0);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // PULSES BETWEEN EDGES
+  task automatic core_pulse(real after_edge_ns, real low_ns);
+    @(posedge clk);
+    #(after_edge_ns);
+    rst_n = 1'b0;
+    #(low_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_pulse(real after_edge_ns, real low_ns);
+    @(posedge ring_clk);
+    #(after_edge_ns);
+    ring_rst_n = 1'b0;
+    #(low_ns);
     ring_rst_n = 1'b1;
   endtask
 
@@ -1387,6 +1468,101 @@ module gfe_top_tb;
     send(same_draw);
     core_reset_release();
     wait_idle();
+
+    core_reset_between_edges();
+    core_pulse_in_traffic();
+    draw_after_short_reset();
+  endtask
+
+  // Many short lists keep draw_ready, lines, flits and records moving when rst_n falls between
+  // two edges. Every valid and ready output must be low from the first edge of the reset.
+  task automatic core_reset_between_edges();
+    bit [DRAW_BITS-1:0] draws[$];
+    longint start;
+
+    step = "rst_n low for 12 cycles in traffic";
+    for (int k = 0; k < 24; k++) begin
+      bit [31:0] values[$];
+      random_values(values, random_range(90, 300), 32'(30000 + 500 * k), 400);
+      draws.push_back(make_draw(values, TOPO_LIST));
+    end
+    foreach (draws[k])
+      send(draws[k]);
+    start = cycle;
+    do
+      @(negedge clk);
+    while (!(draw_ready === 1'b1 && clu_valid !== '0 && l2_ret_ready === 2'b11 && l2_outstanding[0] > 0)
+           && cycle - start < 3000);
+    if (cycle - start >= 3000)
+      fail("bench: draw_ready never high with flits and lines in flight");
+    #(period_ns * 0.2);
+    rst_n = 1'b0;
+    repeat (12)
+      @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    core_takes_ring_values();
+
+    foreach (draws[k])
+      send(draws[k]);
+    wait_idle();
+    step = "";
+  endtask
+
+  // A pulse of 300 ps between two edges, with 20 or more lines outstanding at an L2 latency of
+  // 100 cycles and the cluster links busy. L2 and the clusters reset with it, so any request,
+  // return or flit that the block carries over from before the pulse fails.
+  task automatic core_pulse_in_traffic();
+    bit [31:0] values[$];
+    bit [DRAW_BITS-1:0] draws[$];
+    longint start;
+
+    step = "rst_n pulse of 300 ps in traffic";
+    l2_latency_min = 100;
+    l2_latency_max = 100;
+    random_values(values, 2400, 32'd40000, 3000);
+    draws.push_back(make_draw(values, TOPO_LIST));
+    values.delete();
+    walk_values(values, 600, 32'd50000, 12);
+    draws.push_back(make_draw(values, TOPO_STRIP));
+    foreach (draws[k])
+      send(draws[k]);
+    start = cycle;
+    do
+      @(negedge clk);
+    while (!(clu_valid !== '0 && l2_outstanding[0] + l2_outstanding[1] >= 20) && cycle - start < 3000);
+    if (cycle - start >= 3000)
+      fail("bench: no flit sent with 20 lines outstanding");
+    core_pulse(period_ns * 0.03, period_ns * 0.42);
+    core_takes_ring_values();
+
+    // the bench's own models reset at the next edge, so the draws go after it
+    @(posedge clk);
+    @(negedge clk);
+    foreach (draws[k])
+      send(draws[k]);
+    wait_idle();
+    l2_latency_min = 40;
+    l2_latency_max = 40;
+    step = "";
+  endtask
+
+  // A reset of two cycles, and a draw offered in the first cycle after it. The draw waits for
+  // the core's update and is then carried out.
+  task automatic draw_after_short_reset();
+    bit [31:0] values[$];
+    bit [DRAW_BITS-1:0] command;
+
+    step = "draw offered right after rst_n low for 1.4 ns";
+    grid_list(values, 10, 7, 32'd60000);
+    command = make_draw(values, TOPO_LIST);
+    wait_idle();
+    while (draw_ready !== 1'b1)
+      @(negedge clk);
+    core_pulse(period_ns * 0.3, period_ns * 2.0);
+    send(command);
+    wait_idle_within(1500);
+    step = "";
   endtask
 
   // Draws of 90 list indices give one batch under either configuration, so they can run
@@ -1461,6 +1637,93 @@ module gfe_top_tb;
     ring_reset_release();
     core_takes_ring_values();
     wait_idle();
+
+    ring_reset_in_reads();
+    short_ring_reset();
+    for (int k = 0; k < BOTH_RESETS; k++)
+      core_released_first(BOTH_RESET_SPACINGS[k][0], BOTH_RESET_SPACINGS[k][1], BOTH_RESET_SPACINGS[k][2]);
+  endtask
+
+  // ring_out_valid must be low from the first ring edge of a reset that falls between two
+  // edges in a stream of reads.
+  task automatic ring_reset_in_reads();
+    step = "ring_rst_n falling in a stream of 40 reads";
+    ring_flush();
+    for (int k = 0; k < 40; k++)
+      ring_read(7'(k % 7));
+    repeat (12)
+      @(posedge ring_clk);
+    #1.1;
+    ring_rst_n = 1'b0;
+    repeat (8)
+      @(posedge ring_clk);
+    #1.1;
+    ring_rst_n = 1'b1;
+    ring_flush();
+    ring_wait_update();
+    core_takes_ring_values();
+    step = "";
+  endtask
+
+  // EST_LIST = 77 cuts 16-bit lists at 96. After a ring reset of 1.5 ns between two ring
+  // edges the register reads 32 and the core cuts them at 192 again.
+  task automatic short_ring_reset();
+    bit [31:0] values[$];
+
+    step = "ring_rst_n pulse of 1.5 ns";
+    set_config(77, 128, 128, 96);
+    ring_pulse(1.7, 1.5);
+    repeat (RING_RELEASE_LOOSE + 1)
+      @(negedge ring_clk);
+    ring_read(REG_EST_LIST);
+    ring_flush();
+    ring_wait_update();
+    core_takes_ring_values();
+    random_values(values, 400, 32'd70000, 300);
+    send(make_draw(values, TOPO_LIST));
+    wait_idle();
+    step = "";
+  endtask
+
+  // rst_n falls phase clk edges after a ring edge, ring_rst_n falls ring_delay cycles later,
+  // and rst_n rises core_low cycles after it fell. The ring stays in reset for 150 cycles
+  // more, during which a draw waits.
+  task automatic core_released_first(int phase, int ring_delay, int core_low);
+    bit [31:0] values[$];
+    bit [DRAW_BITS-1:0] command;
+
+    step = $sformatf("rst_n %0d edges after a ring edge, ring_rst_n %0d cycles after it, rst_n low %0d cycles",
+                     phase, ring_delay, core_low);
+    random_values(values, 300, 32'd90000, 200);
+    command = make_draw(values, TOPO_LIST);
+    wait_idle();
+    ring_flush();
+    @(posedge ring_clk);
+    repeat (phase + 1)
+      @(posedge clk);
+    for (int c = 0; c <= ring_delay || c <= core_low; c++) begin
+      if (c > 0)
+        @(posedge clk);
+      #(period_ns * 0.3);
+      if (c == 0) begin
+        rst_n = 1'b0;
+        ring_holds_draws = 1'b1;
+      end
+      if (c == ring_delay)
+        ring_rst_n = 1'b0;
+      if (c == core_low) begin
+        rst_n = 1'b1;
+        send(command);
+      end
+    end
+    repeat (150)
+      @(posedge clk);
+    #(period_ns * 0.3);
+    ring_rst_n = 1'b1;
+    ring_holds_draws = 1'b0;
+    core_takes_ring_values();
+    wait_idle();
+    step = "";
   endtask
 
   task automatic test_ring_write_in_reset();
@@ -1505,6 +1768,102 @@ module gfe_top_tb;
     send(make_draw(strip, TOPO_FAN, 1'b0, 1, 1'b1, 32'h0000_ffff));
     wait_idle();
     ring_wait_update();
+
+    status_behind_write();
+    for (int k = 0; k < WRITE_RESETS; k++)
+      ring_reset_after_write(WRITE_RESET_SPACINGS[k][0], WRITE_RESET_SPACINGS[k][1]);
+    for (int k = 0; k < CORE_RING_RESETS; k++)
+      ring_reset_after_core_reset(CORE_RING_DELAYS[k]);
+  endtask
+
+  // A read of STATUS in the ring cycle right behind a write must show the update pending.
+  task automatic status_behind_write();
+    bit [6:0] written[4] = '{REG_EST_LIST, REG_EST_STRIP, REG_EST_FAN, REG_VERT_BUDGET};
+    bit [7:0] values[4] = '{8'd40, 8'd100, 8'd90, 8'd80};
+    int gap;
+
+    gap = ring_gap_pct;
+    ring_gap_pct = 0;
+    foreach (written[k]) begin
+      step = $sformatf("STATUS read right behind a write of register %0d", written[k]);
+      wait_idle();
+      ring_flush();
+      ring_wait_update();
+      @(negedge ring_clk);
+      ring_write(written[k], values[k]);
+      ring_send(RING_OP_READ, RING_BLOCK_ID, REG_STATUS, 32'($urandom), 32'hffff_ffff, 32'h0000_0002);
+      ring_flush();
+    end
+    ring_wait_update();
+    core_takes_ring_values();
+    ring_gap_pct = gap;
+    step = "";
+  endtask
+
+  // EST_LIST = 128 cuts 16-bit lists at 96. The ring reset falls delay ring cycles after the
+  // write has left ring_out, in whatever state the handshake is, and lasts hold ring cycles.
+  // The core must then cut at 192 again.
+  task automatic ring_reset_after_write(int delay, int hold);
+    bit [31:0] values[$];
+    bit [31:0] status;
+
+    step = $sformatf("ring reset %0d ring cycles after a write of EST_LIST, held %0d", delay, hold);
+    wait_idle();
+    ring_flush();
+    @(negedge ring_clk);
+    ring_write(REG_EST_LIST, 8'd128);
+    @(posedge ring_clk);
+    repeat (RING_LATENCY + delay)
+      @(posedge ring_clk);
+    #1.2;
+    ring_rst_n = 1'b0;
+    repeat (hold)
+      @(posedge ring_clk);
+    #1.2;
+    ring_rst_n = 1'b1;
+    ring_flush();
+    ring_wait_update();
+    core_takes_ring_values();
+    ring_status(status, 32'hffff_ffff, 32'h0000_0000);
+    ring_read(REG_EST_LIST);
+    ring_flush();
+    random_values(values, 400, 32'd80000, 300);
+    send(make_draw(values, TOPO_LIST));
+    wait_idle();
+    step = "";
+  endtask
+
+  // EST_LIST = 128 in the core, a core reset of 10 cycles, and a ring reset of 5 ring cycles
+  // that falls delay cycles after rst_n rises.
+  task automatic ring_reset_after_core_reset(int delay);
+    bit [31:0] values[$];
+
+    step = $sformatf("ring reset %0d cycles after a core reset", delay);
+    set_config(128, 128, 128, 96);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (10)
+      @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    if (delay > 0) begin
+      repeat (delay)
+        @(posedge clk);
+      #(period_ns * 0.3);
+    end
+    ring_rst_n = 1'b0;
+    repeat (5)
+      @(posedge ring_clk);
+    #1.2;
+    ring_rst_n = 1'b1;
+    ring_flush();
+    ring_wait_update();
+    core_takes_ring_values();
+    random_values(values, 400, 32'd85000, 300);
+    send(make_draw(values, TOPO_LIST));
+    wait_idle();
+    step = "";
   endtask
 
   // Probes after about 256 epochs look for tags of the first batch, which the wrap must clear.
@@ -1613,9 +1972,9 @@ module gfe_top_tb;
       "instanced": max_cycles = 6500;
       "random": max_cycles = 12000;
       "conflict": max_cycles = 4000;
-      "core_reset": max_cycles = 8000;
-      "ring_reset": max_cycles = 6000;
-      "ring_write_in_reset": max_cycles = 5000;
+      "core_reset": max_cycles = 13000;
+      "ring_reset": max_cycles = 36000;
+      "ring_write_in_reset": max_cycles = 43000;
       "epoch": max_cycles = 8000;
       "wide": max_cycles = 5000;
       default: max_cycles = 0;
