@@ -327,9 +327,9 @@ at 4 cycles a continued batch, gives the same bound. Raising both limits
 cycles) took the testbench's figures from 61% and 63% to 72% and 75%, but
 costs about 3,500 flops at the top, so the base revision keeps the bound.
 The rates that the testbench measures are in the README. Its strip and fan
-figures count the fill and drain of one draw, which takes them below the
-75% bound. Counted in the same way, a line-aligned 32-bit grid list of 15,000
-indices reaches 87% in the top testbench.
+figures, and that of its line-aligned 32-bit grid list of 15,000 indices,
+count the fill and drain of one draw, which takes the strip and fan figures
+below the 75% bound.
 
 Margins
 ~~~~~~~

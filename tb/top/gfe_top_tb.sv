@@ -1921,7 +1921,7 @@ module gfe_top_tb;
     stats_start();
     send(make_draw(values, TOPO_LIST, 1'b1));
     wait_idle();
-    print_rate("wide_rate_pct", 1'b0);
+    print_rate("wide_rate_pct", 1'b1);
 
     // strip and fan lengths of 64, then of 1 from a budget below the estimate
     set_config(32, 100, 100, 50);
