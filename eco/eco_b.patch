@@ -1,8 +1,8 @@
 diff --git a/designs/gfe_top.json b/designs/gfe_top.json
-index 37a83eb..04b7ba2 100644
+index e0ba644..18a634e 100644
 --- a/designs/gfe_top.json
 +++ b/designs/gfe_top.json
-@@ -82,10 +82,10 @@
+@@ -83,10 +83,10 @@
        "+test=random +seed=2",
        "+test=conflict",
        "+test=core_reset",
@@ -17,7 +17,7 @@ index 37a83eb..04b7ba2 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/doc/design_review.rst b/doc/design_review.rst
-index 2ebb61e..572a026 100644
+index 2ca360c..1f241ae 100644
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
 @@ -83,8 +83,9 @@ First review
@@ -33,10 +33,10 @@ index 2ebb61e..572a026 100644
       - ECO A puts a 30 to 55 ps gate on each lane's miss bit, in a loop whose
         60 ps margin was stated before OCV and extraction.
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 2930b24..7621993 100644
+index cbf2b69..48a5e5e 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -287,7 +287,8 @@ that this block does not have returns 0. Flits for other blocks pass unchanged.
+@@ -291,7 +291,8 @@ and so do flits for this block with operation 0 or 3, which change no register.
     * - 0x01
       - ``CONTROL``
       - 0
@@ -46,7 +46,7 @@ index 2930b24..7621993 100644
     * - 0x02
       - ``EST_LIST``
       - 32
-@@ -310,7 +311,8 @@ that this block does not have returns 0. Flits for other blocks pass unchanged.
+@@ -314,7 +315,8 @@ and so do flits for this block with operation 0 or 3, which change no register.
       - read only: bit 0 is 1 while the core clock domain is in reset, bit 1 while an update to the core is pending
  
  Writes to a read-only register and reserved bits are ignored. The core takes a
@@ -56,7 +56,7 @@ index 2930b24..7621993 100644
  
  Slice ports
  -----------
-@@ -389,8 +391,8 @@ slice beats on two consecutive cycles. A descriptor that loads a slot is sent
+@@ -393,8 +395,8 @@ slice beats on two consecutive cycles. A descriptor that loads a slot is sent
  only after that slot's ``bat_free``, and reaches the slice before the slot's
  first line. A replay descriptor names a slot that an earlier batch of the same
  draw kept. A slice never holds more than eight batches that have not retired,
@@ -68,12 +68,12 @@ index 2930b24..7621993 100644
  
  Batch descriptor (``bat_cmd_data[127]`` = 0):
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 2cd048e..1579245 100644
+index 0f32204..404fac6 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -31,6 +31,23 @@ The credit counters stand beside the cluster ports, so the distributor sees
- each count a few cycles late. That only delays an issue, because each slice
- keeps its own count for the link.
+@@ -32,6 +32,23 @@ distributor acts on in cycle t covers the flits sent at the cluster pins up to
+ cycle t - 3 and the credits returned there up to cycle t - 4. That only delays
+ an issue, because each slice keeps its own count for the link.
  
 +With ``SKIP`` set in the ``CONTROL`` ring register, the distributor passes over
 +a slice whose cluster holds 0 to 3 credits and offers the batch to the next
@@ -95,7 +95,7 @@ index 2cd048e..1579245 100644
  Let s be the index size (2 or 4 bytes), P = 64/s the indices in a line, and
  C = 512/s the indices that a slot holds (256, or 128 when wide). The batch
  length of a topology comes from the ring registers:
-@@ -225,11 +242,13 @@ Configuration
+@@ -295,11 +312,13 @@ Configuration
  ~~~~~~~~~~~~~
  
  The ring registers live on ``ring_clk``. After a write to ``EST_*`` or
@@ -114,7 +114,7 @@ index 2cd048e..1579245 100644
  
  Rates
  ~~~~~
-@@ -285,6 +304,9 @@ batch, line, flit and record in flight is dropped. After the reset:
+@@ -374,6 +393,9 @@ line, flit and record in flight is dropped. After the reset:
    made while the core was in reset therefore takes effect before the first
    draw after it. While ``ring_rst_n`` is also asserted, the draws wait for the
    ring to leave reset.
@@ -124,20 +124,21 @@ index 2cd048e..1579245 100644
  
  Ring reset (``ring_rst_n`` alone)
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-@@ -293,7 +315,7 @@ The ring registers return to their reset values, a flit inside the block's
- ring nodes is dropped, and ``ring_out_valid`` stays low during the reset.
- After it the ring side sends its reset values to the core as one update. The
- core carries on with its draws throughout. A draw decoded after the update
--uses the reset values.
-+uses the reset values, and batches issued after it are not passed over.
+@@ -387,7 +409,8 @@ edges after ``ring_rst_n`` rises are dropped, and the third edge takes one
+ update that the core has been asked to take when the reset begins is
+ finished first. After the reset the ring side sends its reset values to the
+ core as one update. The core carries on with its draws throughout. A draw
+-decoded after the update uses the reset values.
++decoded after the update uses the reset values, and batches issued after it
++are not passed over.
  
  Errors
  ------
 diff --git a/doc/verification.rst b/doc/verification.rst
-index fcb4944..0469bc8 100644
+index c14182a..27c7797 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -286,6 +286,44 @@ placement to the next and is thin.
+@@ -391,6 +391,44 @@ placement to the next and is thin.
  ``SLOT_LOOP_EDIT=tests/cases/slot_loop_slow.tcl`` puts a buffer after every
  base bit and fails at +36.5 ps.
  
@@ -275,7 +276,7 @@ index 47b9905..9ee72c2 100644
                     fan: draw_topology == gfe_pkg::TOPO_FAN, continued: batch.continued,
                     scanned: batch.scanned};
 diff --git a/rtl/top/gfe_ring_crossing.sv b/rtl/top/gfe_ring_crossing.sv
-index 6771c11..7975ac0 100644
+index 33ef035..c990fd6 100644
 --- a/rtl/top/gfe_ring_crossing.sv
 +++ b/rtl/top/gfe_ring_crossing.sv
 @@ -1,4 +1,4 @@
@@ -308,7 +309,7 @@ index 6771c11..7975ac0 100644
  
    // core domain state seen from the ring
    logic acknowledge;
-@@ -90,6 +93,7 @@ module gfe_ring_crossing (
+@@ -94,6 +97,7 @@ module gfe_ring_crossing (
        copy_strip <= ring_estimate_strip;
        copy_fan <= ring_estimate_fan;
        copy_budget <= ring_vertex_budget;
@@ -316,28 +317,28 @@ index 6771c11..7975ac0 100644
      end
    end
  
-@@ -110,8 +114,11 @@ module gfe_ring_crossing (
-   // A request already high when the core leaves reset was launched before the
-   // reset. It is acknowledged, but only a request seen to rise afterwards
-   // configures the core, so that no ring write made during the reset is missed.
+@@ -115,8 +119,11 @@ module gfe_ring_crossing (
+   // and the next one, taken after the reset, carries the ring's values.
+   assign start = request_core & ~acknowledge & ~busy;
+ 
 +  // The skip bit is reset with the core, unlike the values, because the
 +  // distributor reads it in every cycle and not only for a decoded draw.
    always_ff @(posedge clk) begin
      if (!rst_n) begin
 +      skip_short <= 1'b0;
-       seen_low <= 1'b0;
        busy <= 1'b0;
-       fresh <= 1'b0;
-@@ -129,6 +136,7 @@ module gfe_ring_crossing (
+       take <= 1'b0;
+       acknowledge <= 1'b1;
+@@ -128,6 +135,7 @@ module gfe_ring_crossing (
+       if (start) begin
          take <= 1'b1;
          busy <= 1'b1;
-         fresh <= seen_low;
 +        skip_short <= copy_skip;
        end
        if (busy & lengths_done) begin
          busy <= 1'b0;
 diff --git a/rtl/top/gfe_ring_node.sv b/rtl/top/gfe_ring_node.sv
-index fe5d497..01fbd90 100644
+index 95aaf80..8b31469 100644
 --- a/rtl/top/gfe_ring_node.sv
 +++ b/rtl/top/gfe_ring_node.sv
 @@ -8,11 +8,12 @@ module gfe_ring_node (
@@ -355,7 +356,7 @@ index fe5d497..01fbd90 100644
  );
  
    localparam logic [31:0] ID_VALUE = 32'h0bfe_0100;
-@@ -63,7 +64,7 @@ module gfe_ring_node (
+@@ -65,7 +66,7 @@ module gfe_ring_node (
    always_comb begin
      case (address)
        ADDRESS_ID: read_value = ID_VALUE;
@@ -364,7 +365,7 @@ index fe5d497..01fbd90 100644
        ADDRESS_EST_LIST: read_value = {24'd0, estimate_list};
        ADDRESS_EST_STRIP: read_value = {24'd0, estimate_strip};
        ADDRESS_EST_FAN: read_value = {24'd0, estimate_fan};
-@@ -74,15 +75,22 @@ module gfe_ring_node (
+@@ -76,15 +77,22 @@ module gfe_ring_node (
    end
  
    // REGISTERS
@@ -429,10 +430,10 @@ index 470bffb..4f81710 100644
      .push_data(record),
      .out_valid(rast_valid),
 diff --git a/rtl/top/gfe_top.sv b/rtl/top/gfe_top.sv
-index 11d117a..a64e611 100644
+index cdb3144..5dae26c 100644
 --- a/rtl/top/gfe_top.sv
 +++ b/rtl/top/gfe_top.sv
-@@ -101,6 +101,7 @@ module gfe_top (
+@@ -133,6 +133,7 @@ module gfe_top (
    logic [7:0] ring_estimate_strip;
    logic [7:0] ring_estimate_fan;
    logic [7:0] ring_vertex_budget;
@@ -440,7 +441,7 @@ index 11d117a..a64e611 100644
    logic core_in_reset;
    logic update_pending;
    logic update_take;
-@@ -108,6 +109,7 @@ module gfe_top (
+@@ -140,6 +141,7 @@ module gfe_top (
    logic [7:0] estimate_strip;
    logic [7:0] estimate_fan;
    logic [7:0] vertex_budget;
@@ -448,7 +449,7 @@ index 11d117a..a64e611 100644
    logic lengths_done;
    logic configured;
    logic [7:0] list_length [2];
-@@ -127,7 +129,8 @@ module gfe_top (
+@@ -159,7 +161,8 @@ module gfe_top (
      .estimate_list(ring_estimate_list),
      .estimate_strip(ring_estimate_strip),
      .estimate_fan(ring_estimate_fan),
@@ -458,7 +459,7 @@ index 11d117a..a64e611 100644
    );
  
    gfe_ring_crossing ring_crossing (
-@@ -140,6 +143,7 @@ module gfe_top (
+@@ -172,6 +175,7 @@ module gfe_top (
      .ring_estimate_strip(ring_estimate_strip),
      .ring_estimate_fan(ring_estimate_fan),
      .ring_vertex_budget(ring_vertex_budget),
@@ -466,7 +467,7 @@ index 11d117a..a64e611 100644
      .core_in_reset(core_in_reset),
      .update_pending(update_pending),
      .take(update_take),
-@@ -147,6 +151,7 @@ module gfe_top (
+@@ -179,6 +183,7 @@ module gfe_top (
      .estimate_strip(estimate_strip),
      .estimate_fan(estimate_fan),
      .vertex_budget(vertex_budget),
@@ -474,7 +475,7 @@ index 11d117a..a64e611 100644
      .lengths_done(lengths_done),
      .configured(configured)
    );
-@@ -335,6 +340,7 @@ module gfe_top (
+@@ -385,6 +390,7 @@ module gfe_top (
      .list_length(list_length),
      .strip_length(strip_length),
      .fan_length(fan_length),
@@ -503,7 +504,7 @@ index 881b9d5..dced175 100644
      logic [2:0] slice;
      logic [11:0] tag;
 diff --git a/signoff/gfe_top.toml b/signoff/gfe_top.toml
-index 57c2402..ac646a7 100644
+index af75075..5737a2c 100644
 --- a/signoff/gfe_top.toml
 +++ b/signoff/gfe_top.toml
 @@ -72,8 +72,8 @@ reason = "level request of a ring update, held until the core acknowledges it"
@@ -518,10 +519,10 @@ index 57c2402..ac646a7 100644
  # CORE TO RING
  [[crossing]]
 diff --git a/tb/top/gfe_top_tb.sv b/tb/top/gfe_top_tb.sv
-index 783b744..ed38575 100644
+index ce4d0af..e653bc0 100644
 --- a/tb/top/gfe_top_tb.sv
 +++ b/tb/top/gfe_top_tb.sv
-@@ -20,13 +20,27 @@ module gfe_top_tb;
+@@ -39,13 +39,27 @@ module gfe_top_tb;
    localparam bit [6:0] REG_VERT_BUDGET = 7'h05;
    localparam bit [6:0] REG_STATUS = 7'h06;
    localparam bit [31:0] ID_VALUE = 32'h0bfe0100;
@@ -549,7 +550,7 @@ index 783b744..ed38575 100644
    typedef struct {
      bit [LINE_ADDR_BITS-1:0] address;
      longint due;
-@@ -218,6 +232,28 @@ module gfe_top_tb;
+@@ -244,6 +258,28 @@ module gfe_top_tb;
    realtime return_times [$];
    longint last_progress_cycle = 0;
  
@@ -578,7 +579,7 @@ index 783b744..ed38575 100644
    // RING
    ring_send_t ring_tx [$];
    ring_expect_t ring_history [$];
-@@ -289,29 +325,41 @@ module gfe_top_tb;
+@@ -322,29 +358,41 @@ module gfe_top_tb;
      if (model.batches.size() != model.expected_records.size())
        fail($sformatf("model gave %0d batches and %0d records", model.batches.size(), model.expected_records.size()));
  
@@ -625,7 +626,7 @@ index 783b744..ed38575 100644
    endfunction
  
    // FLUSH ON CORE RESET
-@@ -326,6 +374,10 @@ module gfe_top_tb;
+@@ -359,6 +407,10 @@ module gfe_top_tb;
        credits_owed[n] = 0;
      end
      expected_records.delete();
@@ -636,7 +637,7 @@ index 783b744..ed38575 100644
      pending_lines[0].delete();
      pending_lines[1].delete();
      pending_line_count = 0;
-@@ -379,12 +431,21 @@ module gfe_top_tb;
+@@ -417,12 +469,21 @@ module gfe_top_tb;
        end else begin
          record_expect_t due;
          due = expected_records[0];
@@ -663,7 +664,7 @@ index 783b744..ed38575 100644
            void'(expected_records.pop_front());
            records_received++;
            total_records++;
-@@ -412,11 +473,15 @@ module gfe_top_tb;
+@@ -450,11 +511,15 @@ module gfe_top_tb;
        if (clu_valid[n] === 1'b1) begin
          gfe_ref_batch finished;
          string problem;
@@ -684,7 +685,7 @@ index 783b744..ed38575 100644
          if (cluster_held[n] >= CLUSTER_CREDITS)
            fail($sformatf("cluster %0d flit %0d sent without a credit", n, flits_received[n]));
          flits_received[n]++;
-@@ -432,13 +497,55 @@ module gfe_top_tb;
+@@ -470,13 +535,55 @@ module gfe_top_tb;
        // A credit driven last cycle is seen by the block at this edge, too late for this flit.
        if (clu_credit[n])
          cluster_held[n]--;
@@ -741,7 +742,7 @@ index 783b744..ed38575 100644
    // L2 CHANNELS
    // Lines of one batch go in line order, while batches may take turns, so a request must be
    // the first line still due of some batch. Two batches can share a boundary line, so a
-@@ -469,6 +576,8 @@ module gfe_top_tb;
+@@ -507,6 +614,8 @@ module gfe_top_tb;
    endfunction
  
    function automatic void serve_l2(int r);
@@ -750,7 +751,7 @@ index 783b744..ed38575 100644
      next_l2_req_ready[r] = 1'b0;
      next_l2_ret_valid[r] = 1'b0;
      next_l2_ret_data[r] = l2_ret_data[r];
-@@ -481,13 +590,13 @@ module gfe_top_tb;
+@@ -519,13 +628,13 @@ module gfe_top_tb;
        if (l2_req_waiting[r] && l2_req_addr[r] !== l2_req_waiting_address[r])
          fail($sformatf("l2_req%0d_addr changed from %h to %h before the transfer", r, l2_req_waiting_address[r],
                         l2_req_addr[r]));
@@ -766,7 +767,7 @@ index 783b744..ed38575 100644
            pending_line_count--;
          end
          l2_outstanding[r]++;
-@@ -641,6 +750,8 @@ module gfe_top_tb;
+@@ -687,6 +796,8 @@ module gfe_top_tb;
      if (flit[47:46] == RING_OP_WRITE) begin
        if (address >= REG_EST_LIST && address <= REG_VERT_BUDGET)
          ring_regs[address] = {24'd0, flit[7:0]};
@@ -775,7 +776,7 @@ index 783b744..ed38575 100644
      end else if (flit[47:46] == RING_OP_READ) begin
        entry.flit[47:46] = RING_OP_REPLY;
        if (address == REG_STATUS) begin
-@@ -776,7 +887,7 @@ module gfe_top_tb;
+@@ -829,7 +940,7 @@ module gfe_top_tb;
      ring_send(RING_OP_REPLY, 7'h01, REG_STATUS, 32'hdead_beef);
      ring_send(2'd0, RING_BLOCK_ID, REG_EST_FAN, 32'h5555_aaaa);
      ring_send(RING_OP_WRITE, RING_BLOCK_ID, REG_ID, 32'hffff_ffff);
@@ -784,7 +785,7 @@ index 783b744..ed38575 100644
      ring_send(RING_OP_WRITE, RING_BLOCK_ID, 7'h11, 32'h0000_00ff);
      ring_read(REG_ID);
      ring_read(REG_CONTROL);
-@@ -1580,6 +1691,209 @@ module gfe_top_tb;
+@@ -1939,6 +2050,209 @@ module gfe_top_tb;
      wait_idle();
    endtask
  
@@ -994,7 +995,7 @@ index 783b744..ed38575 100644
    // SEQUENCE
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -1592,6 +1906,7 @@ module gfe_top_tb;
+@@ -1951,6 +2265,7 @@ module gfe_top_tb;
        flits_received[n] = 0;
        cluster_held[n] = 0;
        credits_owed[n] = 0;
@@ -1002,18 +1003,18 @@ index 783b744..ed38575 100644
      end
      for (int r = 0; r < 2; r++) begin
        l2_outstanding[r] = 0;
-@@ -1616,8 +1931,10 @@ module gfe_top_tb;
-       "core_reset": max_cycles = 8000;
-       "ring_reset": max_cycles = 6000;
-       "ring_write_in_reset": max_cycles = 5000;
-+      "ring_resets": max_cycles = 11000;
+@@ -1975,8 +2290,10 @@ module gfe_top_tb;
+       "core_reset": max_cycles = 13000;
+       "ring_reset": max_cycles = 36000;
+       "ring_write_in_reset": max_cycles = 43000;
++      "ring_resets": max_cycles = 80000;
        "epoch": max_cycles = 8000;
        "wide": max_cycles = 5000;
 +      "skip": max_cycles = 40000;
        default: max_cycles = 0;
      endcase
      case (test_name)
-@@ -1630,8 +1947,13 @@ module gfe_top_tb;
+@@ -1989,8 +2306,13 @@ module gfe_top_tb;
        "core_reset": test_core_reset();
        "ring_reset": test_ring_reset();
        "ring_write_in_reset": test_ring_write_in_reset();
@@ -1027,7 +1028,7 @@ index 783b744..ed38575 100644
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -1648,6 +1970,9 @@ module gfe_top_tb;
+@@ -2007,6 +2329,9 @@ module gfe_top_tb;
          fail($sformatf("channel %0d has %0d requests outstanding at the end", r, l2_outstanding[r]));
      if (ring_tx.size() != 0)
        fail("ring flits left unsent");
