@@ -519,10 +519,25 @@ index af75075..5737a2c 100644
  # CORE TO RING
  [[crossing]]
 diff --git a/tb/top/gfe_top_tb.sv b/tb/top/gfe_top_tb.sv
-index ce4d0af..e653bc0 100644
+index ce4d0af..28cceb0 100644
 --- a/tb/top/gfe_top_tb.sv
 +++ b/tb/top/gfe_top_tb.sv
-@@ -39,13 +39,27 @@ module gfe_top_tb;
+@@ -30,6 +30,14 @@ module gfe_top_tb;
+   // A ring reset of 5 ring cycles after a core reset, in clk cycles after rst_n rises: 3 of 0-16.
+   localparam int CORE_RING_RESETS = 3;
+   localparam int CORE_RING_DELAYS [CORE_RING_RESETS] = '{0, 8, 16};
++  // The same two with SKIP = 1 written or in force instead of EST_LIST = 128: 9 of the 63
++  // pairs, and 4 of the 17 delays.
++  localparam int SKIP_WRITE_RESETS = 9;
++  localparam int SKIP_WRITE_RESET_SPACINGS [SKIP_WRITE_RESETS][2] = '{
++    '{0, 6}, '{1, 2}, '{2, 4}, '{3, 1}, '{4, 2}, '{5, 1}, '{6, 7}, '{7, 3}, '{8, 5}
++  };
++  localparam int SKIP_CORE_RING_RESETS = 4;
++  localparam int SKIP_CORE_RING_DELAYS [SKIP_CORE_RING_RESETS] = '{0, 5, 11, 16};
+ 
+   localparam bit [6:0] REG_ID = 7'h00;
+   localparam bit [6:0] REG_CONTROL = 7'h01;
+@@ -39,13 +47,27 @@ module gfe_top_tb;
    localparam bit [6:0] REG_VERT_BUDGET = 7'h05;
    localparam bit [6:0] REG_STATUS = 7'h06;
    localparam bit [31:0] ID_VALUE = 32'h0bfe0100;
@@ -550,7 +565,7 @@ index ce4d0af..e653bc0 100644
    typedef struct {
      bit [LINE_ADDR_BITS-1:0] address;
      longint due;
-@@ -244,6 +258,28 @@ module gfe_top_tb;
+@@ -244,6 +266,28 @@ module gfe_top_tb;
    realtime return_times [$];
    longint last_progress_cycle = 0;
  
@@ -579,7 +594,7 @@ index ce4d0af..e653bc0 100644
    // RING
    ring_send_t ring_tx [$];
    ring_expect_t ring_history [$];
-@@ -322,29 +358,41 @@ module gfe_top_tb;
+@@ -322,29 +366,41 @@ module gfe_top_tb;
      if (model.batches.size() != model.expected_records.size())
        fail($sformatf("model gave %0d batches and %0d records", model.batches.size(), model.expected_records.size()));
  
@@ -626,7 +641,7 @@ index ce4d0af..e653bc0 100644
    endfunction
  
    // FLUSH ON CORE RESET
-@@ -359,6 +407,10 @@ module gfe_top_tb;
+@@ -359,6 +415,10 @@ module gfe_top_tb;
        credits_owed[n] = 0;
      end
      expected_records.delete();
@@ -637,7 +652,7 @@ index ce4d0af..e653bc0 100644
      pending_lines[0].delete();
      pending_lines[1].delete();
      pending_line_count = 0;
-@@ -417,12 +469,21 @@ module gfe_top_tb;
+@@ -417,12 +477,21 @@ module gfe_top_tb;
        end else begin
          record_expect_t due;
          due = expected_records[0];
@@ -664,7 +679,7 @@ index ce4d0af..e653bc0 100644
            void'(expected_records.pop_front());
            records_received++;
            total_records++;
-@@ -450,11 +511,15 @@ module gfe_top_tb;
+@@ -450,11 +519,15 @@ module gfe_top_tb;
        if (clu_valid[n] === 1'b1) begin
          gfe_ref_batch finished;
          string problem;
@@ -685,7 +700,7 @@ index ce4d0af..e653bc0 100644
          if (cluster_held[n] >= CLUSTER_CREDITS)
            fail($sformatf("cluster %0d flit %0d sent without a credit", n, flits_received[n]));
          flits_received[n]++;
-@@ -470,13 +535,55 @@ module gfe_top_tb;
+@@ -470,13 +543,55 @@ module gfe_top_tb;
        // A credit driven last cycle is seen by the block at this edge, too late for this flit.
        if (clu_credit[n])
          cluster_held[n]--;
@@ -742,7 +757,7 @@ index ce4d0af..e653bc0 100644
    // L2 CHANNELS
    // Lines of one batch go in line order, while batches may take turns, so a request must be
    // the first line still due of some batch. Two batches can share a boundary line, so a
-@@ -507,6 +614,8 @@ module gfe_top_tb;
+@@ -507,6 +622,8 @@ module gfe_top_tb;
    endfunction
  
    function automatic void serve_l2(int r);
@@ -751,7 +766,7 @@ index ce4d0af..e653bc0 100644
      next_l2_req_ready[r] = 1'b0;
      next_l2_ret_valid[r] = 1'b0;
      next_l2_ret_data[r] = l2_ret_data[r];
-@@ -519,13 +628,13 @@ module gfe_top_tb;
+@@ -519,13 +636,13 @@ module gfe_top_tb;
        if (l2_req_waiting[r] && l2_req_addr[r] !== l2_req_waiting_address[r])
          fail($sformatf("l2_req%0d_addr changed from %h to %h before the transfer", r, l2_req_waiting_address[r],
                         l2_req_addr[r]));
@@ -767,7 +782,7 @@ index ce4d0af..e653bc0 100644
            pending_line_count--;
          end
          l2_outstanding[r]++;
-@@ -687,6 +796,8 @@ module gfe_top_tb;
+@@ -687,6 +804,8 @@ module gfe_top_tb;
      if (flit[47:46] == RING_OP_WRITE) begin
        if (address >= REG_EST_LIST && address <= REG_VERT_BUDGET)
          ring_regs[address] = {24'd0, flit[7:0]};
@@ -776,7 +791,7 @@ index ce4d0af..e653bc0 100644
      end else if (flit[47:46] == RING_OP_READ) begin
        entry.flit[47:46] = RING_OP_REPLY;
        if (address == REG_STATUS) begin
-@@ -829,7 +940,7 @@ module gfe_top_tb;
+@@ -829,7 +948,7 @@ module gfe_top_tb;
      ring_send(RING_OP_REPLY, 7'h01, REG_STATUS, 32'hdead_beef);
      ring_send(2'd0, RING_BLOCK_ID, REG_EST_FAN, 32'h5555_aaaa);
      ring_send(RING_OP_WRITE, RING_BLOCK_ID, REG_ID, 32'hffff_ffff);
@@ -785,7 +800,7 @@ index ce4d0af..e653bc0 100644
      ring_send(RING_OP_WRITE, RING_BLOCK_ID, 7'h11, 32'h0000_00ff);
      ring_read(REG_ID);
      ring_read(REG_CONTROL);
-@@ -1939,6 +2050,209 @@ module gfe_top_tb;
+@@ -1939,6 +2058,306 @@ module gfe_top_tb;
      wait_idle();
    endtask
  
@@ -983,6 +998,13 @@ index ce4d0af..e653bc0 100644
 +    wait_idle();
 +    credit_hold[1] = 0;
 +
++    // ring resets after a write of SKIP and after a core reset, with cluster 2 at two credits
++    for (int k = 0; k < SKIP_WRITE_RESETS; k++)
++      skip_reset_after_write(SKIP_WRITE_RESET_SPACINGS[k][0], SKIP_WRITE_RESET_SPACINGS[k][1]);
++    for (int k = 0; k < SKIP_CORE_RING_RESETS; k++)
++      skip_reset_after_core_reset(SKIP_CORE_RING_DELAYS[k]);
++    credit_hold[2] = 0;
++
 +    // batches placed in advance again, from the slice after the last one
 +    place_in_advance();
 +    mixed_draws(2, 32'd1200000);
@@ -992,10 +1014,100 @@ index ce4d0af..e653bc0 100644
 +      fail("no slice was passed over");
 +  endtask
 +
++  // RESET VALUES AFTER SKIP
++  // Cluster n keeps back 14 credits, so that the block sees at most two. The first list gives
++  // every slice a batch and runs the cluster down, and the second reaches its turn again while
++  // it holds two, where the batch must wait for credits and not pass over it.
++  task automatic lists_past_short_cluster(int n, bit [31:0] first);
++    bit [31:0] values[$];
++    longint start;
++
++    credit_hold[n] = 14;
++    random_values(values, SLICES * 192, first, 2000);
++    send(make_draw(values, TOPO_LIST));
++    start = cycle;
++    while (credits_owed[n] < 14 && cycle - start < 3000)
++      @(negedge clk);
++    if (credits_owed[n] < 14)
++      fail($sformatf("cluster %0d never held 14 credits back", n));
++    values.delete();
++    random_values(values, random_range(1600, 2000), first + 32'd5000, 2000);
++    send(make_draw(values, TOPO_LIST));
++    wait_idle();
++  endtask
++
++  // SKIP = 1 is written with the reset values in force, and ring_rst_n falls delay ring cycles
++  // after the write has left ring_out, in whatever state the handshake is, for hold ring
++  // cycles. CONTROL and STATUS must then read 0, and no batch may pass over cluster 2.
++  task automatic skip_reset_after_write(int delay, int hold);
++    bit [31:0] status;
++
++    step = $sformatf("ring reset %0d ring cycles after a write of SKIP = 1, held %0d", delay, hold);
++    wait_idle();
++    ring_flush();
++    mark_skip_changing();
++    @(negedge ring_clk);
++    ring_write(REG_CONTROL, {7'($urandom), 1'b1});
++    @(posedge ring_clk);
++    repeat (RING_LATENCY + delay)
++      @(posedge ring_clk);
++    #1.2;
++    ring_rst_n = 1'b0;
++    repeat (hold)
++      @(posedge ring_clk);
++    #1.2;
++    ring_rst_n = 1'b1;
++    ring_flush();
++    ring_wait_update();
++    skip_state = SKIP_OFF;
++    ring_status(status, 32'hffff_ffff, 32'h0000_0000);
++    ring_read(REG_CONTROL);
++    ring_flush();
++    lists_past_short_cluster(2, 32'(1300000 + 10000 * delay + 1000 * hold));
++    step = "";
++  endtask
++
++  // SKIP = 1 in the ring and the core, a core reset of 10 cycles, and a ring reset of 5 ring
++  // cycles that falls delay cycles after rst_n rises. The ring's reset values must reach the
++  // core, so CONTROL and STATUS read 0 and no batch may pass over cluster 2 afterwards.
++  task automatic skip_reset_after_core_reset(int delay);
++    bit [31:0] status;
++
++    step = $sformatf("ring reset %0d cycles after a core reset, with SKIP = 1", delay);
++    set_skip(1'b1);
++    mark_skip_changing();
++    @(posedge clk);
++    #(period_ns * 0.3);
++    rst_n = 1'b0;
++    repeat (10)
++      @(posedge clk);
++    #(period_ns * 0.3);
++    rst_n = 1'b1;
++    if (delay > 0) begin
++      repeat (delay)
++        @(posedge clk);
++      #(period_ns * 0.3);
++    end
++    ring_rst_n = 1'b0;
++    repeat (5)
++      @(posedge ring_clk);
++    #1.2;
++    ring_rst_n = 1'b1;
++    ring_flush();
++    ring_wait_update();
++    skip_state = SKIP_OFF;
++    core_takes_ring_values();
++    ring_status(status, 32'hffff_ffff, 32'h0000_0000);
++    ring_read(REG_CONTROL);
++    ring_flush();
++    lists_past_short_cluster(2, 32'(1500000 + 10000 * delay));
++    step = "";
++  endtask
++
    // SEQUENCE
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -1951,6 +2265,7 @@ module gfe_top_tb;
+@@ -1951,6 +2370,7 @@ module gfe_top_tb;
        flits_received[n] = 0;
        cluster_held[n] = 0;
        credits_owed[n] = 0;
@@ -1003,18 +1115,18 @@ index ce4d0af..e653bc0 100644
      end
      for (int r = 0; r < 2; r++) begin
        l2_outstanding[r] = 0;
-@@ -1975,8 +2290,10 @@ module gfe_top_tb;
+@@ -1975,8 +2395,10 @@ module gfe_top_tb;
        "core_reset": max_cycles = 13000;
        "ring_reset": max_cycles = 36000;
        "ring_write_in_reset": max_cycles = 43000;
 +      "ring_resets": max_cycles = 80000;
        "epoch": max_cycles = 8000;
        "wide": max_cycles = 5000;
-+      "skip": max_cycles = 40000;
++      "skip": max_cycles = 80000;
        default: max_cycles = 0;
      endcase
      case (test_name)
-@@ -1989,8 +2306,13 @@ module gfe_top_tb;
+@@ -1989,8 +2411,13 @@ module gfe_top_tb;
        "core_reset": test_core_reset();
        "ring_reset": test_ring_reset();
        "ring_write_in_reset": test_ring_write_in_reset();
@@ -1028,7 +1140,7 @@ index ce4d0af..e653bc0 100644
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -2007,6 +2329,9 @@ module gfe_top_tb;
+@@ -2007,6 +2434,9 @@ module gfe_top_tb;
          fail($sformatf("channel %0d has %0d requests outstanding at the end", r, l2_outstanding[r]));
      if (ring_tx.size() != 0)
        fail("ring flits left unsent");
