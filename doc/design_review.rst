@@ -84,7 +84,9 @@ First review
        cluster receivers included. The ring-to-core update is a level request
        held until acknowledged, and is sent again after either reset.
      - ``core_reset``, ``ring_reset`` and ``ring_write_in_reset`` runs, each
-       with an access in the first cycle after the reset
+       with an access in the first cycle after the reset, resets that fall
+       between clock edges, pulses shorter than a cycle, both resets in turn
+       and ring resets soon after a write
    * - R8
      - ECO A puts a 30 to 55 ps gate on each lane's miss bit, in a loop whose
        60 ps margin was stated before OCV and extraction.
