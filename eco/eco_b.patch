@@ -17,18 +17,22 @@ index e0ba644..18a634e 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/doc/design_review.rst b/doc/design_review.rst
-index 2ca360c..1f241ae 100644
+index b5f0dbb..c3df718 100644
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
-@@ -83,8 +83,9 @@ First review
+@@ -83,10 +83,11 @@ First review
       - ``rst_n`` resets the whole core clock domain of the chip, L2 and the
         cluster receivers included. The ring-to-core update is a level request
         held until acknowledged, and is sent again after either reset.
 -     - ``core_reset``, ``ring_reset`` and ``ring_write_in_reset`` runs, each
--       with an access in the first cycle after the reset
+-       with an access in the first cycle after the reset, resets that fall
+-       between clock edges, pulses shorter than a cycle, both resets in turn
+-       and ring resets soon after a write
 +     - ``core_reset`` and ``ring_resets`` runs (the latter holds the ring
 +       reset and the ring write in reset), each with an access in the first
-+       cycle after the reset
++       cycle after the reset, resets that fall between clock edges, pulses
++       shorter than a cycle, both resets in turn and ring resets soon after
++       a write
     * - R8
       - ECO A puts a 30 to 55 ps gate on each lane's miss bit, in a loop whose
         60 ps margin was stated before OCV and extraction.

@@ -4,18 +4,18 @@ gfe_slice,bench_slice_fan_rate_pct,78
 gfe_slice,bench_slice_index_rate_pct,88
 gfe_slice,bench_slice_instanced_rate_pct,60
 gfe_slice,bench_slice_strip_rate_pct,77
-gfe_slice,cell_area_um2,10624
+gfe_slice,cell_area_um2,10730.5
 gfe_slice,core_area_um2,29624.2
 gfe_slice,die_area_um2,30373.1
 gfe_slice,excepted_endpoints,0
 gfe_slice,exceptions,2
-gfe_slice,hold_slack_ns,0.007214
+gfe_slice,hold_slack_ns,0.007013
 gfe_slice,period_ns,0.714
-gfe_slice,power_mw,132.619
-gfe_slice,setup_slack_ns,0.037106
-gfe_slice,synth_cells,64031
+gfe_slice,power_mw,132.736
+gfe_slice,setup_slack_ns,0.028021
+gfe_slice,synth_cells,63806
 gfe_slice,timed_endpoints,51628
-gfe_slice,wire_length_um,678031
+gfe_slice,wire_length_um,670493
 gfe_slice_eco_a,bench_cycles,16599
 gfe_slice_eco_a,bench_packed_instanced_rate_pct,68
 gfe_slice_eco_a,bench_slice_fan_rate_pct,78
