@@ -139,10 +139,10 @@ index 0f32204..404fac6 100644
  Errors
  ------
 diff --git a/doc/verification.rst b/doc/verification.rst
-index c14182a..27c7797 100644
+index c14182a..6d9d115 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -391,6 +391,44 @@ placement to the next and is thin.
+@@ -391,6 +391,48 @@ placement to the next and is thin.
  ``SLOT_LOOP_EDIT=tests/cases/slot_loop_slow.tcl`` puts a buffer after every
  base bit and fails at +36.5 ps.
  
@@ -169,6 +169,10 @@ index c14182a..27c7797 100644
 +- ring writes of ``SKIP`` in mid-traffic with cluster 4 at one credit;
 +- a ring reset alone with cluster 1 at two credits, after which no slice may
 +  be passed over;
++- a ring reset 0 to 8 ring cycles after a write of ``SKIP`` = 1 (9 of the 63
++  spacings of delay and length), and 0 to 16 cycles after a core reset with
++  ``SKIP`` at 1 (4 of the 17), after each of which ``CONTROL`` and
++  ``STATUS`` read 0 and no slice may be passed over;
 +- strict placement again at the end, from the slice after the last record's.
 +
 +A batch whose draw was taken after the cluster ran short, and whose header
