@@ -486,11 +486,11 @@ ECO_SUMMARY_eco_a = ^(cells|endpoints|origins|substitutions|copied)
 
 # ECO B: the ring node's CONTROL write and read decode a full flit, which
 # random patterns never reach, so its two registers are named. The credit
-# flags are new flops placed at their cones, because the distributor's credit
-# registers stand in the mid channel, 65 to 140 um east of the spare flops.
+# flags take the spare flops beside the distributor.
 ECO_PATCH_eco_b = python3 flow/eco_b_cones.py $(ECO_BASE)/8_final.v $(ECO_BUILD)/1_synth.v --top $(ECO_LEVEL) \
   $(addprefix --lib ,$(call eco_cell_libs,RVT LVT SLVT,AO INVBUF OA SIMPLE SEQ)) --hold scan_en=0 --skip-target '(^|/)scan_(in|out)' \
   --target 'ring_node\.written' --target 'ring_node\.middle_data\\\[0\\\]' \
+  $(foreach k,0 1 2 3 4 5 6 7,--spare spare_flop_$(k)) --spare-for short_of_credits \
   --tcl $(ECO_BUILD)/eco_patch.tcl
 ECO_SUMMARY_eco_b = ^(targets|patch|dead)
 

@@ -16,8 +16,8 @@ gds = "build/gfe_top/gfe_top.gds"
 [frozen]
 start = "../../gfe_top/8_final.def"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-except = ["ring_node.skip_short*", "ring_crossing.copy_skip*", "ring_crossing.skip_short*", "distributor.short_of_credits*"]
-reason = "CONTROL's SKIP bit, its ring copy and its core copy, and the distributor's eight credit flags, are new registers on existing ring_clk and clk leaves"
+except = ["ring_node.skip_short*", "ring_crossing.copy_skip*", "ring_crossing.skip_short*"]
+reason = "CONTROL's SKIP bit, its ring copy and its core copy are new registers on existing ring_clk and clk leaves"
 
 [[goal]]
 figure = "eco_cells"
