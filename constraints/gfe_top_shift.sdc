@@ -58,8 +58,3 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
-
-# The slice's views carry its own variation, so its arcs are not derated
-# again.
-set_timing_derate -early -cell_delay 1.0 [get_lib_cells */gfe_slice]
-set_timing_derate -late -cell_delay 1.0 [get_lib_cells */gfe_slice]

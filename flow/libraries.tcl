@@ -166,8 +166,8 @@ proc hasten_hold_buffers {setup_aim hold_aim} {
             if {![string match hold* $name] || ![string match BUF* $master]} break
             if {[llength [[$driver getNet] getITerms]] != 2} break
             set term [$inst findITerm A]
-            if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
-            set twin [get_lib_cells -quiet */${stem}SL]
+            if {![string match *_ASAP7_75t_L $master]} continue
+            set twin [get_lib_cells -quiet */[string range $master 0 end-1]SL]
             if {$twin eq ""} continue
             set cell [get_cells $name]
             replace_cell $cell $twin

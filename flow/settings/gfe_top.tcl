@@ -75,9 +75,8 @@ set place_density 0.8
 set port_registers {l2_* draw_* rast_* clu*}
 set block_registers {bat_*}
 set block_output_registers {bat_free* ret_*}
-# Spare cells beside the distributor's credit flags, where ECO B compares the
-# credit counts. The flags stand in the mid channel, east of the distributor.
-set spare_anchor {distributor.has_credit*}
+# Spare cells beside the distributor, where ECO B compares the credit counts.
+set spare_anchor {distributor.*}
 # Scan chains by clock port: the scan_in and scan_out bits of each chain.
 set scan_chains {clk {0 1 2 3 4 5 6 7} ring_clk {8}}
 # Synchronizer first stages stay plain flops, off the chains.
