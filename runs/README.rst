@@ -457,6 +457,16 @@ top's from record r22 and the ECO B revision top's from record r23.
      - none short at the end
      - 0
      - SLVT twins for 16 hold buffers on tight paths: flat passes (+1.4 ps); SIGNOFF OPEN, 28 passed, ir open (tool, 4.22%); make drop passes (1.28%); 175 added, 5 moved
+   * - r24
+     - both
+     - the reset and ring update mend: both levels laid out again, whole sign-off runs
+     - 04bb157 (layout), d0bb52f
+     - +28.0 slice, +3.3 top (sign-off)
+     - 0
+     - +7.0 slice, +6.4 top (FF, sign-off)
+     - none short at the end
+     - 0
+     - slice SIGNOFF PASS, 28 passed; top SIGNOFF OPEN, 28 passed, ir open (tool, 4.22%); make drop passes (1.21%); flat -16.0 ps (open); derated slice views withdrawn; ECO revisions not laid out on this base
 
 Records
 -------
@@ -509,3 +519,6 @@ Records
   top.
 - ``r23_eco_b_flat.rst``: SLVT hold buffers on the ECO B top's tight paths
   for flat timing, and the revision's whole sign-off run.
+- ``r24_reset_mend.rst``: the reset and ring update mend laid out again at
+  both levels, their whole sign-off runs, and the flat timing of the
+  mended top.

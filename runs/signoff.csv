@@ -36,28 +36,28 @@ gfe_slice_eco_a,synth_cells,63773
 gfe_slice_eco_a,timed_endpoints,51640
 gfe_slice_eco_a,wire_length_um,680611
 gfe_top,bench_conflict_rate_pct,20.33
-gfe_top,bench_cycles,5665
+gfe_top,bench_cycles,5581
 gfe_top,bench_fan_rate_pct,63.63
 gfe_top,bench_index_rate_pct,96.62
 gfe_top,bench_indices_per_cycle,30.92
 gfe_top,bench_instanced_rate_pct,91.08
 gfe_top,bench_strip_rate_pct,60.86
-gfe_top,bench_wide_rate_pct,98.68
-gfe_top,bench_window_end_ns,3401.1
-gfe_top,bench_window_start_ns,423
-gfe_top,cell_area_um2,18780.6
+gfe_top,bench_wide_rate_pct,87.29
+gfe_top,bench_window_end_ns,3341.2
+gfe_top,bench_window_start_ns,363.1
+gfe_top,cell_area_um2,18727.2
 gfe_top,core_area_um2,343985
 gfe_top,die_area_um2,346678
-gfe_top,excepted_endpoints,152
+gfe_top,excepted_endpoints,160
 gfe_top,exceptions,10
-gfe_top,hold_slack_ns,0.005839
+gfe_top,hold_slack_ns,0.006444
 gfe_top,max_delays_ns,0.714
 gfe_top,period_ns,0.714
-gfe_top,power_mw,1150.5
-gfe_top,setup_slack_ns,0.001724
-gfe_top,synth_cells,78395
-gfe_top,timed_endpoints,121174
-gfe_top,wire_length_um,2.22735e+06
+gfe_top,power_mw,1151.58
+gfe_top,setup_slack_ns,0.003341
+gfe_top,synth_cells,78263
+gfe_top,timed_endpoints,121160
+gfe_top,wire_length_um,2.2807e+06
 gfe_top_eco_a,bench_conflict_rate_pct,20.33
 gfe_top_eco_a,bench_cycles,5665
 gfe_top_eco_a,bench_fan_rate_pct,63.63

@@ -24,6 +24,28 @@ each run that decided something.
 
 ## Status
 
+Current state, at commit `d0bb52f` (record r24). The resets and the ring
+update were mended in the RTL of both levels: every reset synchronizer and
+every register behind a valid or ready pin clears asynchronously, and the
+ring update's request is held through a ring reset. Both levels were laid
+out again from the start:
+
+- `gfe_slice`: `SIGNOFF PASS gfe_slice: 28 passed`, setup +28.0 ps at SS,
+  hold +7.0 ps at FF, 63,806 cells at synthesis, 132.74 mW.
+- `gfe_top`: `SIGNOFF OPEN gfe_top: 28 passed; open: ir`, setup +3.3 ps at
+  SS, hold +6.4 ps at FF; the drop is the `tool:` item below (4.22% and
+  3.92%), and `make drop` passes at 1.21% and 1.24%; the wide rate of the
+  top testbench is 87.29%. The report folder of this run was lost with its
+  machine; its figures are in `runs/signoff.csv`.
+- Flat timing of the mended top misses setup by 16.0 ps (open, see
+  `signoff/pending` and record r24).
+- ECO A and ECO B: their patches apply to the mended RTL, but neither
+  revision has been laid out or signed off on the mended base (open). The
+  revision rows and the table below give the figures of the base before
+  the mend (run r19 and records r20 to r23).
+
+The rest of this section is of the base before the mend.
+
 The base revision is closed as far as the sign-off command can judge it. Its
 closing run, run r19, was one `make signoff THREADS=4 SIGNOFF_JOBS=8
 SIGNOFF_FLAGS=--record` from a clean clone of commit `eb00f75` (record r19):
@@ -60,7 +82,7 @@ clock tree, memories and grid:
 The release is not made: `signoff run --release` allows nothing open, and
 the top's drop stays open as a `tool:` item in every revision.
 
-Every figure below comes from run r19 (commit `eb00f75`) unless its row names another run.
+Every figure below comes from run r19 (commit `eb00f75`), before the reset mend, unless its row names another run.
 Timing rests on the memories' typical-only views and is an estimate where it
 passes through them.
 
