@@ -33,7 +33,9 @@ if {$corner eq "slow"} {
 # The block's insertion delay at this corner, the mean clock arrival at its
 # own registers, for the top's clock trunk to balance against: one line for
 # each slew at the clock pin, in ps, since the top's trunk gives it 20 to
-# 45 ps where the view's constraints give none.
+# 45 ps where the view's constraints give none. It is the nominal arrival,
+# without the view's variation.
+unset_timing_derate
 set channel [open $build/${design}_$corner.insertion w]
 foreach slew {0 10 20 40 80} {
     set_input_transition $slew [get_ports clk]

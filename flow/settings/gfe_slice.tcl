@@ -9,7 +9,7 @@ foreach master {fakeram7_64x256 fakeram7_128x64 fakeregfile_64x64} {
 }
 set macro_fast_libs $macro_slow_libs
 set macro_typical_libs $macro_slow_libs
-set sdc_view constraints/gfe_slice_boundary.sdc
+set sdc_view constraints/gfe_slice_view.sdc
 
 # FLOORPLAN
 # Core from the synthesized cells and their scan flops at 55%, and 14 um wider
