@@ -170,6 +170,18 @@ if {$setup_slack < $setup_aim || $hold_slack < $hold_aim || $slew_violations || 
     report_tns -min
 }
 
+# HOLD BUFFERS ON TIGHT PATHS
+# Flat timing reads the top's input paths up to 11 ps tighter than the top
+# alone, since its port reference register is picked over the slices'
+# registers too. Hold buffers in the chain of single-load buffers ahead of
+# an endpoint under that reserve take their SLVT twin where hold keeps its
+# margin. The twin has the same footprint, so no wire changes.
+if {[info exists flat_port_reserve]} {
+    hasten_hold_buffers $flat_port_reserve $hold_aim
+    report_worst_slack -max
+    report_worst_slack -min
+}
+
 write_db $build/7_route.odb
 write_def $build/7_route.def
 write_sdc $build/7_route.sdc

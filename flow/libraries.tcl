@@ -163,11 +163,12 @@ proc hasten_hold_buffers {setup_aim hold_aim} {
             set inst [$driver getInst]
             set name [$inst getName]
             set master [[$inst getMaster] getName]
-            if {![string match hold* $name] || ![string match BUF* $master]} break
+            if {![string match BUF* $master]} break
             if {[llength [[$driver getNet] getITerms]] != 2} break
             set term [$inst findITerm A]
-            if {![string match *_ASAP7_75t_L $master]} continue
-            set twin [get_lib_cells -quiet */[string range $master 0 end-1]SL]
+            if {![string match hold* $name]} continue
+            if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
+            set twin [get_lib_cells -quiet */${stem}SL]
             if {$twin eq ""} continue
             set cell [get_cells $name]
             replace_cell $cell $twin

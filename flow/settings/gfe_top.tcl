@@ -155,7 +155,7 @@ set droute_passes 30
 # than the top alone (run r13 c). A hold margin of 12 ps left those inputs
 # at -0.8 ps of setup (run r13 d).
 set route_repair_margins {10 6}
-# An ECO's routed top gives SLVT hold buffers to paths under this setup
-# slack, in ps, where hold keeps its margin, since flat timing read the
-# input paths 4.6 ps tighter at SS than the top alone (record r21).
-set flat_port_reserve 6
+# The routed top gives SLVT hold buffers to paths under this setup slack,
+# in ps, where hold keeps its margin, since flat timing reads the L2 return
+# input paths up to 11 ps tighter at SS than the top alone (record r25).
+set flat_port_reserve 14
