@@ -816,16 +816,21 @@ def main():
     print(f"leaf substitutions: {len(pin_substitutions)} input pins from "
           f"{len({net for _, _, net in pin_substitutions})} new nets; endpoints still changed: {len(changed)}")
 
+    # A base net whose complement the new netlist has is no changed function:
+    # synthesis often keeps only one polarity of a register or enable.
+    def in_new(value):
+        return value in new_by_value or (value ^ mask) in new_by_value
+
     cone, _ = base_fanin(base_points[key] for key in changed)
     origins = []
     for net in cone:
-        if base_values[net] in new_by_value:
+        if in_new(base_values[net]):
             continue
         cell = base_driver[net][0]
         master_name, pins = base.cells[cell]
         if masters[master_name].evaluate is None:
             continue
-        if all(base_values.get(pins[p]) in new_by_value for p in masters[master_name].inputs if p in pins):
+        if all(in_new(base_values.get(pins[p])) for p in masters[master_name].inputs if p in pins):
             origins.append(net)
 
     reach = collections.Counter()
@@ -842,6 +847,10 @@ def main():
             inputs[pin] = value
         return dict(zip(master.outputs, master.evaluate(inputs, mask)))
 
+    def polarity_distance(value, other):
+        distance = (value ^ other).bit_count()
+        return min(distance, args.width - distance)
+
     substitutions = {}       # base net -> new net that drives its loads
     for origin in origins:
         trial = forward({origin: base_values[origin] ^ mask}, sliced=True)
@@ -853,9 +862,10 @@ def main():
             for net in new_cone(new_points[key], 3000):
                 if new_values[net] not in (0, mask):
                     votes[net] += 1
-        candidates = sorted(votes, key=lambda n: (-votes[n], bin(new_values[n] ^ base_values[origin]).count("1"), n))
+        candidates = sorted(votes, key=lambda n: (-votes[n], polarity_distance(new_values[n], base_values[origin]), n))
         # A candidate counts by the endpoint bits it puts right, since an
-        # endpoint can wait on several origins. The best on the slice is
+        # endpoint can wait on several origins, and is tried in both
+        # polarities, so it ranks by the nearer one. The best on the slice is
         # checked again at full width.
         start = endpoint_distance(below, {}, True)
         full_start = endpoint_distance(below, {})
