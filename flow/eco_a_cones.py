@@ -869,8 +869,13 @@ def main():
         # checked again at full width.
         start = endpoint_distance(below, {}, True)
         full_start = endpoint_distance(below, {})
+        # The constants go first, so a tie wins a draw. Where the endpoints
+        # below read the net only when it no longer matters (a lane term
+        # behind the writer's accept, say), a tie serves as well as a live
+        # net and adds no arrival, whereas the accept is a late net.
         best = None
-        for net, inverted in [(n, i) for n in candidates[:12] for i in (False, True)]:
+        tried = [("1'b0", False), ("1'b1", False)] + [(n, i) for n in candidates[:12] for i in (False, True)]
+        for net, inverted in tried:
             value = new_values[net] ^ (mask if inverted else 0)
             if value == base_values[origin]:
                 continue
@@ -896,7 +901,7 @@ def main():
         master = masters[base.cells[cell][0]]
         # The cheapest new net that serves, counted in gates to copy.
         choice = None
-        for pin in master.inputs:
+        for pin in master.inputs if "'" not in best[0][0] else []:
             if pin not in base.cells[cell][1]:
                 continue
             high = evaluate_cell(cell, pin, mask)[out]
@@ -1329,8 +1334,13 @@ def main():
         if net in resolved:
             return resolved[net]
         if "'" in net:
-            resolved[net] = net
-            return net
+            counter[0] += 1
+            name = f"{args.prefix}_{counter[0]}"
+            master_name, out = ("TIEHIx1_ASAP7_75t_R", "H") if net == "1'b1" else ("TIELOx1_ASAP7_75t_R", "L")
+            resolved[net] = f"{name}_{out.lower()}"
+            new_nets.append(resolved[net])
+            created.append((name, master_name, {out: resolved[net]}))
+            return resolved[net]
         value = new_values.get(net)
         if value in by_value:
             for candidate in list(by_value[value])[:3]:
