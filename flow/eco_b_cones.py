@@ -682,6 +682,7 @@ def main():
     for key in rewire:
         if key in base.targets:
             removed_loads[base.targets[key]] += 1
+    rewired_loads = collections.Counter(removed_loads)
     for load, (net, patch_net) in repin.items():
         removed_loads[net] += 1
     used = set(net_map.values())
@@ -711,13 +712,26 @@ def main():
         if alive:
             continue
         dead.add(instance)
-        for source in inputs.values():
+        for pin, source in inputs.items():
+            if (instance, pin) in repin:
+                continue
             lost_loads[source] += 1
             driver = base.driver.get(source)
             if driver and driver[0] in base.gates and len(base.loads.get(source, [])) <= lost_loads[source] \
                     and source not in used:
                 stack.append(driver[0])
     print(f"dead gates swept: {len(dead)}")
+
+    # A swept gate must leave no live load behind.
+    for instance in dead:
+        for net in base.gates[instance][2].values():
+            if net in redrive:
+                continue
+            live = [f"{load}/{pin}" for load, pin in base.loads.get(net, [])
+                    if load not in dead and (load, pin) not in repin]
+            if len(live) > rewired_loads[net]:
+                print(f"error: swept gate {instance} still drives {' '.join(live)} on {net}", file=sys.stderr)
+                return 1
 
     # PATCH
     spares = list(args.spare)
