@@ -176,5 +176,9 @@ with their ``.insertion`` files, the final netlist, its SPEF, and one SDC
 for each mode (``func`` and ``shift``) written from the final layout, with
 a checksum file. The Liberty views are written one
 corner a session from the boundary constraints, which leave out port
-drivers and derates. The top's views hold the slices inside them. Pin order
-files stay in ``flow/pins``.
+drivers. The slice's views carry the slice's own on-chip variation (5% on
+cells and wires, 10% on the memories), and its ``.insertion`` files are
+nominal. Our top derates the slices' arcs by its own 5% as well, so paths
+out of a slice count the variation twice there. The top's views leave out
+derates and hold the slices inside them. Pin order files stay in
+``flow/pins``.

@@ -299,18 +299,18 @@ the slice it fails at both corners (+93.9 ps at SS, +48.5 ps at FF).
      - port registers
      - farthest from the mean, SS / FF
    * - slice
-     - 234.5 / 136.4 ps
-     - 3,335
-     - +10.6 / +8.2 ps
+     - 218.6 / 126.5 ps
+     - 3,855
+     - +18.1 / +14.8 ps
    * - top
-     - 561.4 / 380.8 ps
-     - 3,249
-     - -25.8 / -20.3 ps
+     - 543.3 / 370.1 ps
+     - 3,250
+     - -13.0 / -14.9 ps
 
-The figures are from run r19. The top's farthest registers are those of
-``clu6_data`` at SS and the raster port's valid at FF. On the layouts of
-commit f6c39c0 the top failed at SS by 0.2 ps on one register of
-``clu0_data``.
+The figures are from record r25. The slice's farthest register is one of
+``clu_data``, and the top's are those of ``clu3_data`` at SS and the
+raster port's data at FF. On the layouts of commit f6c39c0 the top failed
+at SS by 0.2 ps on one register of ``clu0_data``.
 
 Flat timing
 -----------
@@ -321,7 +321,7 @@ paths, one corner a session, with the top's functional constraints. The
 wires are read ahead of the constraints, as sign-off reads them, so that the
 port reference register is picked on the extracted clock tree. It
 fails on a negative setup slack at SS or a negative hold slack at SS or FF.
-The port budgets then count from the mean over all 122,509 registers (run r19), the
+The port budgets then count from the mean over all 122,518 registers (record r25), the
 slices' included, where the top's own run counts the top's registers alone.
 ``FLAT_SDC=tests/cases/flat_setup_short.sdc`` adds 300 ps of setup
 uncertainty and fails at -306.3 ps.
@@ -332,14 +332,14 @@ on ``scan_out[5]``. Run r13 c missed by 7.9 ps on the L2 return data
 (record r13), and runs r14 c, r16 and r19, which share one top layout, by
 1.8 ps on the L2 request ready.
 
-In run r19 the check fails by 1.8 ps of setup at SS on one endpoint, from
-``l2_req0_ready`` into row 0's request port, and its worst hold is +1.7 ps
-at FF on the L2 channel 1 return inputs. Flat timing reads the top's input
-paths about 4.6 ps tighter at SS than the top's own timing. The ECO B stage
-gives the hold buffers of such paths their SLVT twin (record r23), and the
-ECO B revision passes at +1.4 ps of setup and +2.0 ps of hold. The misses
-of the base (-1.8 ps) and of the ECO A revision (-2.5 ps, record r20) are
-in ``signoff/pending``.
+The slice's timing views carry the slice's own on-chip variation, since
+the setup arcs at its inputs otherwise leave out 5% of the paths inside it
+(-16.0 ps on the row bus inputs in record r24). Flat timing also reads the
+top's input paths up to 11 ps tighter at SS than the top's own timing, so
+the routed stage gives the hold buffers of paths under 14 ps their SLVT
+twin. In record r25 the check passes at +3.3 ps of setup and +3.3 ps of
+hold on the base, +2.8 ps and +3.2 ps on the ECO A revision and +5.4 ps
+and +1.0 ps on the ECO B revision.
 
 Free M7 tracks
 --------------
@@ -348,7 +348,7 @@ Free M7 tracks
 supply nets included, and fails on an M7 shape on or across a free track (at
 0.144 um plus multiples of 0.192 um). ``tests/cases/m7_on_free_track.def``
 has one wire on a free track and one across one, and fails on both. The
-routed top has 48,376 M7 shapes and none on the free tracks.
+routed top has 47,957 M7 shapes and none on the free tracks (record r25).
 
 Top drop with the slices' current on their pins
 -----------------------------------------------
@@ -365,8 +365,7 @@ the platform's resistance per square, and M8 and M9, which the platform
 leaves without one, take M7's. The check fails if the worst instance pin on
 either rail drops more than the top's 2%, and on a missing or unread input.
 
-In run r16 it reads 1.28% on VDD and 1.27% on
-VSS. Over slice[1] the M6-M7 vias of each via column carry 2.4 to 3.8 mA
+In record r25 it reads 1.22% on VDD and 1.13% on VSS. In run r16, over slice[1] the M6-M7 vias of each via column carry 2.4 to 3.8 mA
 of VDD, against 0.02 to 46 mA in sign-off's analysis.
 ``DROP_EDIT=tests/cases/drop_sparse_m8.tcl`` keeps one M8 strap in four,
 the pitch of run r10 c, and fails at 3.34% and 2.87%.
@@ -387,7 +386,8 @@ the slot base to a register of the slot assigner, and fails under the 60 ps
 that ECO A needs. The routed slice has had +61.1 ps (commit 9b2fa76), +58.0
 ps (commit 521107f, whose placement moved with the ``scan_en`` leaves) and
 +65.9 ps (commit f6c39c0), so the margin moves by several ps from one
-placement to the next and is thin.
+placement to the next. With the flow's 65 ps reserve on the loop it reads
++115.2 ps (record r25).
 ``SLOT_LOOP_EDIT=tests/cases/slot_loop_slow.tcl`` puts a buffer after every
 base bit and fails at +36.5 ps.
 
