@@ -139,10 +139,10 @@ index 0f32204..404fac6 100644
  Errors
  ------
 diff --git a/doc/verification.rst b/doc/verification.rst
-index c14182a..6d9d115 100644
+index ea2c011..f284500 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -391,6 +391,48 @@ placement to the next and is thin.
+@@ -391,6 +391,48 @@ placement to the next. With the flow's 65 ps reserve on the loop it reads
  ``SLOT_LOOP_EDIT=tests/cases/slot_loop_slow.tcl`` puts a buffer after every
  base bit and fails at +36.5 ps.
  
@@ -527,7 +527,7 @@ index af75075..5737a2c 100644
  # CORE TO RING
  [[crossing]]
 diff --git a/tb/top/gfe_top_tb.sv b/tb/top/gfe_top_tb.sv
-index ce4d0af..28cceb0 100644
+index ce4d0af..4a455ec 100644
 --- a/tb/top/gfe_top_tb.sv
 +++ b/tb/top/gfe_top_tb.sv
 @@ -30,6 +30,14 @@ module gfe_top_tb;
@@ -808,7 +808,30 @@ index ce4d0af..28cceb0 100644
      ring_send(RING_OP_WRITE, RING_BLOCK_ID, 7'h11, 32'h0000_00ff);
      ring_read(REG_ID);
      ring_read(REG_CONTROL);
-@@ -1939,6 +2058,306 @@ module gfe_top_tb;
+@@ -1796,6 +1915,22 @@ module gfe_top_tb;
+     end
+     ring_wait_update();
+     core_takes_ring_values();
++
++    // A CONTROL write that keeps SKIP, and a write of ID, send no update.
++    step = "STATUS read right behind a CONTROL write that keeps SKIP";
++    wait_idle();
++    ring_flush();
++    ring_wait_update();
++    @(negedge ring_clk);
++    ring_write(REG_CONTROL, {7'($urandom), ring_regs[REG_CONTROL][0]});
++    ring_send(RING_OP_READ, RING_BLOCK_ID, REG_STATUS, 32'($urandom), 32'hffff_ffff, 32'h0000_0000);
++    ring_flush();
++    step = "STATUS read right behind a write of ID";
++    @(negedge ring_clk);
++    ring_write(REG_ID, 8'($urandom));
++    ring_send(RING_OP_READ, RING_BLOCK_ID, REG_STATUS, 32'($urandom), 32'hffff_ffff, 32'h0000_0000);
++    ring_flush();
++    ring_wait_update();
+     ring_gap_pct = gap;
+     step = "";
+   endtask
+@@ -1939,6 +2074,306 @@ module gfe_top_tb;
      wait_idle();
    endtask
  
@@ -1115,7 +1138,7 @@ index ce4d0af..28cceb0 100644
    // SEQUENCE
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -1951,6 +2370,7 @@ module gfe_top_tb;
+@@ -1951,6 +2386,7 @@ module gfe_top_tb;
        flits_received[n] = 0;
        cluster_held[n] = 0;
        credits_owed[n] = 0;
@@ -1123,7 +1146,7 @@ index ce4d0af..28cceb0 100644
      end
      for (int r = 0; r < 2; r++) begin
        l2_outstanding[r] = 0;
-@@ -1975,8 +2395,10 @@ module gfe_top_tb;
+@@ -1975,8 +2411,10 @@ module gfe_top_tb;
        "core_reset": max_cycles = 13000;
        "ring_reset": max_cycles = 36000;
        "ring_write_in_reset": max_cycles = 43000;
@@ -1134,7 +1157,7 @@ index ce4d0af..28cceb0 100644
        default: max_cycles = 0;
      endcase
      case (test_name)
-@@ -1989,8 +2411,13 @@ module gfe_top_tb;
+@@ -1989,8 +2427,13 @@ module gfe_top_tb;
        "core_reset": test_core_reset();
        "ring_reset": test_ring_reset();
        "ring_write_in_reset": test_ring_write_in_reset();
@@ -1148,7 +1171,7 @@ index ce4d0af..28cceb0 100644
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -2007,6 +2434,9 @@ module gfe_top_tb;
+@@ -2007,6 +2450,9 @@ module gfe_top_tb;
          fail($sformatf("channel %0d has %0d requests outstanding at the end", r, l2_outstanding[r]));
      if (ring_tx.size() != 0)
        fail("ring flits left unsent");
