@@ -8,10 +8,9 @@ decided something.
 
 ``signoff.csv`` holds the sign-off command's main figures of each level,
 which its record check compares with each run; it is written by the
-command itself, run with ``--record``. Its figures come from run r19, which
-gave the same figures as runs r14 (slice) and r14 c (top). The ECO A
-slice's rows come from the whole run of record r20, the ECO A revision
-top's from record r22 and the ECO B revision top's from record r23.
+command itself, run with ``--record``. The base's and the ECO A revision's
+figures come from the whole runs of record r25, the ECO B revision top's
+from record r23, before the reset mend.
 
 .. list-table::
    :header-rows: 1
@@ -467,6 +466,16 @@ top's from record r22 and the ECO B revision top's from record r23.
      - none short at the end
      - 0
      - slice SIGNOFF PASS, 28 passed; top SIGNOFF OPEN, 28 passed, ir open (tool, 4.22%); make drop passes (1.21%); flat -16.0 ps (open); derated slice views withdrawn; ECO revisions not laid out on this base
+   * - r25
+     - both
+     - slice views with the slice's variation, SLVT hold buffers on the top's input paths, ECO A and ECO B edited into the new base, whole sign-off runs
+     - 3017895 (base layout), dd393a0 (ECO layouts)
+     - +28.0 slice, +11.4 top (sign-off)
+     - 0
+     - +7.0 slice, +8.5 top (FF, sign-off)
+     - none short at the end
+     - 0
+     - slice SIGNOFF PASS, 28 passed; top SIGNOFF OPEN, 28 passed, ir open (tool, 4.22%); make drop passes (1.22%); flat +3.3 ps; ECO A: slice 338 cells, +24.6 ps, open on its packing goal, top OPEN on ir and levels (+11.1 ps); ECO B open (equivalence, then -76.4 ps)
 
 Records
 -------
@@ -522,3 +531,6 @@ Records
 - ``r24_reset_mend.rst``: the reset and ring update mend laid out again at
   both levels, their whole sign-off runs, and the flat timing of the
   mended top.
+- ``r25_flat_views_ecos.rst``: timing views with the slice's own variation
+  and the flat timing they close, and both ECOs edited into the mended
+  base and signed off again.

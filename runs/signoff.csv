@@ -22,19 +22,19 @@ gfe_slice_eco_a,bench_slice_fan_rate_pct,78
 gfe_slice_eco_a,bench_slice_index_rate_pct,88
 gfe_slice_eco_a,bench_slice_instanced_rate_pct,57
 gfe_slice_eco_a,bench_slice_strip_rate_pct,77
-gfe_slice_eco_a,cell_area_um2,10649.3
+gfe_slice_eco_a,cell_area_um2,10751.4
 gfe_slice_eco_a,core_area_um2,29624.2
 gfe_slice_eco_a,die_area_um2,30373.1
-gfe_slice_eco_a,eco_cells_added_or_moved,359
+gfe_slice_eco_a,eco_cells_added_or_moved,338
 gfe_slice_eco_a,excepted_endpoints,0
 gfe_slice_eco_a,exceptions,2
-gfe_slice_eco_a,hold_slack_ns,0.007214
+gfe_slice_eco_a,hold_slack_ns,0.006855
 gfe_slice_eco_a,period_ns,0.714
-gfe_slice_eco_a,power_mw,132.724
-gfe_slice_eco_a,setup_slack_ns,0.001582
-gfe_slice_eco_a,synth_cells,63773
+gfe_slice_eco_a,power_mw,132.823
+gfe_slice_eco_a,setup_slack_ns,0.024611
+gfe_slice_eco_a,synth_cells,63608
 gfe_slice_eco_a,timed_endpoints,51640
-gfe_slice_eco_a,wire_length_um,680611
+gfe_slice_eco_a,wire_length_um,673024
 gfe_top,bench_conflict_rate_pct,20.33
 gfe_top,bench_cycles,5581
 gfe_top,bench_fan_rate_pct,63.63
@@ -45,42 +45,42 @@ gfe_top,bench_strip_rate_pct,60.86
 gfe_top,bench_wide_rate_pct,87.29
 gfe_top,bench_window_end_ns,3341.2
 gfe_top,bench_window_start_ns,363.1
-gfe_top,cell_area_um2,18727.2
+gfe_top,cell_area_um2,18523.8
 gfe_top,core_area_um2,343985
 gfe_top,die_area_um2,346678
 gfe_top,excepted_endpoints,160
 gfe_top,exceptions,10
-gfe_top,hold_slack_ns,0.006444
+gfe_top,hold_slack_ns,0.0085
 gfe_top,max_delays_ns,0.714
 gfe_top,period_ns,0.714
-gfe_top,power_mw,1151.58
-gfe_top,setup_slack_ns,0.003341
-gfe_top,synth_cells,78263
+gfe_top,power_mw,1150.58
+gfe_top,setup_slack_ns,0.011368
+gfe_top,synth_cells,79028
 gfe_top,timed_endpoints,121160
-gfe_top,wire_length_um,2.2807e+06
+gfe_top,wire_length_um,2.23594e+06
 gfe_top_eco_a,bench_conflict_rate_pct,20.33
-gfe_top_eco_a,bench_cycles,5665
+gfe_top_eco_a,bench_cycles,5581
 gfe_top_eco_a,bench_fan_rate_pct,63.63
 gfe_top_eco_a,bench_index_rate_pct,96.62
 gfe_top_eco_a,bench_indices_per_cycle,30.92
 gfe_top_eco_a,bench_instanced_rate_pct,91.08
 gfe_top_eco_a,bench_strip_rate_pct,60.86
-gfe_top_eco_a,bench_wide_rate_pct,98.68
-gfe_top_eco_a,bench_window_end_ns,3401.1
-gfe_top_eco_a,bench_window_start_ns,423
-gfe_top_eco_a,cell_area_um2,18780.6
+gfe_top_eco_a,bench_wide_rate_pct,87.29
+gfe_top_eco_a,bench_window_end_ns,3341.2
+gfe_top_eco_a,bench_window_start_ns,363.1
+gfe_top_eco_a,cell_area_um2,18523.8
 gfe_top_eco_a,core_area_um2,343985
 gfe_top_eco_a,die_area_um2,346678
-gfe_top_eco_a,excepted_endpoints,152
+gfe_top_eco_a,excepted_endpoints,160
 gfe_top_eco_a,exceptions,10
-gfe_top_eco_a,hold_slack_ns,0.005839
+gfe_top_eco_a,hold_slack_ns,0.0085
 gfe_top_eco_a,max_delays_ns,0.714
 gfe_top_eco_a,period_ns,0.714
-gfe_top_eco_a,power_mw,1151.34
-gfe_top_eco_a,setup_slack_ns,0.001724
-gfe_top_eco_a,synth_cells,78395
-gfe_top_eco_a,timed_endpoints,121174
-gfe_top_eco_a,wire_length_um,2.22735e+06
+gfe_top_eco_a,power_mw,1151.28
+gfe_top_eco_a,setup_slack_ns,0.011074
+gfe_top_eco_a,synth_cells,79028
+gfe_top_eco_a,timed_endpoints,121160
+gfe_top_eco_a,wire_length_um,2.23594e+06
 gfe_top_eco_b,bench_conflict_rate_pct,20.33
 gfe_top_eco_b,bench_cycles,5665
 gfe_top_eco_b,bench_fan_rate_pct,63.63
