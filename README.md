@@ -107,7 +107,7 @@ freeze, which the locked limits hold as goals:
 | at most 8 cycles from batch-buffer read to vertex-list write | 8 cycles on a conflict-free group that finds the pipeline empty; longer behind other groups, and 73 cycles for the first group after an epoch wrap | `make latency`, r25 (cycles), r19 (the longer cases) |
 | slot-update loop margin at least 60 ps at sign-off conditions | +115.2 ps at SS on the routed slice, with sign-off's extractor and the flow's 65 ps reserve on the loop | `make slot-loop`, r25 |
 | 34,000 cells a slice, 30,000 of top logic (estimates) | 63,806 (slice, LANES = 4) and 79,028 (top) at synthesis; the specification's plan is corrected to the figures of run r19, with tables by unit | r25 |
-| strips, fans, instanced draws (rates printed, no bar) | 60.9%, 63.6%, 91.1% of the full rate; strips and fans reach at most 75% in steady state, since only 16 of their batches can be in flight (record r11) | r25 |
+| strips, fans, instanced draws, line-aligned 32-bit grid list of 15,000 indices (rates printed, no bar) | 60.9%, 63.6%, 91.1% and 87.3% of the full rate, the strip, fan and grid list figures counting the fill and drain of one draw; strips and fans reach at most 75% in steady state, since only 16 of their batches can be in flight (record r11) | r25 |
 | testbenches, mutants, coverage, four-state check | slice: mutants 96.7% and 100% in control logic, lines 98.8%, branches 98.6%; top: mutants 86.7% and 95% in control logic, lines 99.2%, branches 98.3%; four-state check passes at both levels | r25 |
 | equivalence of the final netlists with the RTL | both levels proved by the sign-off command, every slice pin compared at the top, and by `make equiv` in CI | r25, CI |
 | scan chains | 8 chains in the slice; at the top 8 on clk through the eight slices and the top's flops after them, plus 1 on ring_clk; the shift simulation passes every chain at both levels | r25 |
