@@ -487,11 +487,13 @@ ECO_SUMMARY_eco_a = ^(cells|endpoints|origins|substitutions|copied)
 # ECO B: the ring node's CONTROL write and read decode a full flit, which
 # random patterns never reach, so its two registers are named, and so is the
 # distributor's order count, whose upper bits change only on a long carry.
-# The credit flags take the spare flops beside the distributor.
+# The credit flags are new registers beside the base's own credit flags,
+# which the long wires from the credit counters already reach; the spare
+# flops lie about 100 um further west, and stay unused.
 ECO_PATCH_eco_b = python3 flow/eco_b_cones.py $(ECO_BASE)/8_final.v $(ECO_BUILD)/1_synth.v --top $(ECO_LEVEL) \
   $(addprefix --lib ,$(call eco_cell_libs,RVT LVT SLVT,AO INVBUF OA SIMPLE SEQ)) --hold scan_en=0 --skip-target '(^|/)scan_(in|out)' \
   --target 'ring_node\.written' --target 'ring_node\.middle_data\\\[0\\\]' --target 'distributor\.orders_held' \
-  $(foreach k,0 1 2 3 4 5 6 7,--spare spare_flop_$(k)) --spare-for short_of_credits \
+  --beside 'short_of_credits=has_credit' \
   --tcl $(ECO_BUILD)/eco_patch.tcl
 ECO_SUMMARY_eco_b = ^(targets|patch|dead)
 

@@ -8,6 +8,7 @@ set ::eco_new_cells {}
 set ::eco_new_flops {}
 set ::eco_freed_ties {}
 set ::eco_taps [dict create]
+set ::eco_beside [dict create]
 
 proc eco_net_of {name} {
     set net [[ord::get_db_block] findNet $name]
@@ -62,8 +63,9 @@ proc eco_gate {name master pins} {
 
 # A new register is a scan flop. A spare flop of the base is taken where one
 # is named: its loop, scan enable and scan input come off, and its tie is
-# freed. Clock and chain follow once the register is placed.
-proc eco_flop {name master spare d q clock anchors} {
+# freed. A new register with a base register named beside it is placed there.
+# Clock and chain follow once the register is placed.
+proc eco_flop {name master spare d q clock anchors {beside ""}} {
     set block [ord::get_db_block]
     if {$spare ne ""} {
         set inst [eco_inst_of $spare]
@@ -93,6 +95,9 @@ proc eco_flop {name master spare d q clock anchors} {
     eco_connect $inst QN [eco_net_of $q]
     if {$spare eq ""} {
         lappend ::eco_new_cells $inst
+        if {$beside ne ""} {
+            dict set ::eco_beside $inst [eco_inst_of $beside]
+        }
     }
     lappend ::eco_new_flops [list $inst $name [expr {$spare ne ""}] $anchors]
 }
@@ -147,7 +152,12 @@ proc eco_remove {name} {
 # placed base cells fixed and the new ones moving, which settles in a few
 # rounds. The median keeps a cell beside most of its neighbours where a reset
 # or a long control net would pull a mean across a slice. The legaliser then
-# moves only the new cells, the others locked.
+# moves only the new cells, the others locked. A new register placed beside a
+# base register stays there. A net with a buffer tree offers a tap along its
+# whole length, so it pulls a cell only towards its pin nearest the cell's
+# place in the round before: a tree that runs across the die would otherwise
+# draw a cell halfway along it, and the copied order count sat 300 um east
+# of its own registers, by the root of the released flag's tree.
 proc eco_median {values} {
     set sorted [lsort -real $values]
     return [lindex $sorted [expr {[llength $sorted] / 2}]]
@@ -158,13 +168,59 @@ proc eco_seed_places {} {
     foreach inst $::eco_new_cells {
         dict set moving $inst {}
     }
+    dict for {inst other} $::eco_beside {
+        dict set moving $inst [$other getLocation]
+    }
+    set tree_pins [dict create]
+    dict for {name taps} $::eco_taps {
+        set places {}
+        foreach tap_name [concat [list $name] $taps] {
+            set tap [[ord::get_db_block] findNet $tap_name]
+            if {$tap eq "NULL"} continue
+            foreach other [$tap getITerms] {
+                set cell [$other getInst]
+                if {[dict exists $moving $cell] || [$cell getPlacementStatus] in {NONE UNPLACED}} continue
+                lappend places [$cell getLocation]
+            }
+        }
+        dict set tree_pins $name $places
+    }
     for {set round 0} {$round < 30} {incr round} {
         foreach inst [dict keys $moving] {
+            if {[dict exists $::eco_beside $inst]} continue
             set xs {}
             set ys {}
             foreach term [$inst getITerms] {
                 set net [$term getNet]
                 if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                if {[dict exists $tree_pins [$net getName]]} {
+                    set place [dict get $moving $inst]
+                    set places [dict get $tree_pins [$net getName]]
+                    if {$place eq {}} {
+                        # a cell that only trees reach yet waits some rounds
+                        # for its other neighbours, then starts at the trees'
+                        # median
+                        if {$round < 5 || ![llength $places]} continue
+                        lappend xs [eco_median [lmap other $places {lindex $other 0}]]
+                        lappend ys [eco_median [lmap other $places {lindex $other 1}]]
+                        continue
+                    }
+                    lassign $place px py
+                    set best 1e18
+                    foreach other $places {
+                        lassign $other x y
+                        set distance [expr {abs($x - $px) + abs($y - $py)}]
+                        if {$distance < $best} {
+                            set best $distance
+                            set nearest $other
+                        }
+                    }
+                    if {$best < 1e18} {
+                        lappend xs [lindex $nearest 0]
+                        lappend ys [lindex $nearest 1]
+                    }
+                    continue
+                }
                 if {[llength [$net getITerms]] > 12} continue
                 set sum_x 0.0
                 set sum_y 0.0

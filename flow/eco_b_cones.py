@@ -348,6 +348,9 @@ def main():
                         help="targets taken as changed although the signatures agree (regex on D:, M: or O: keys)")
     parser.add_argument("--spare", action="append", default=[], help="base spare flop that a new register may take")
     parser.add_argument("--spare-for", default="^$", help="new registers that take the spare flops (regex)")
+    parser.add_argument("--beside", action="append", default=[],
+                        help="PATTERN=REPLACEMENT: a new register whose name matches is placed beside the base register "
+                             "that the substitution names, and takes its clock leaf and chain")
     args = parser.parse_args()
 
     library = read_liberty(args.lib)
@@ -735,6 +738,17 @@ def main():
 
     # PATCH
     spares = list(args.spare)
+
+    def beside_of(name):
+        for entry in args.beside:
+            pattern, replacement = entry.split("=", 1)
+            if re.search(pattern, name):
+                other = re.sub(pattern, replacement, name)
+                if other not in base.flops:
+                    raise SystemExit(f"error: {name} is to go beside {other}, which the base lacks")
+                return other
+        return ""
+
     with open(args.tcl, "w") as out:
         out.write("set block [ord::get_db_block]\nset db [ord::get_db]\n")
         out.write("set eco_new_cells {}\nset eco_touched_nets {}\n")
@@ -750,10 +764,13 @@ def main():
                 # chain a new register may join
                 clock = new.flops[instance][1]["CLK"][0]
                 unit = name.split(".")[0]
+                beside = "" if spare else beside_of(name)
                 anchors = [other for other in sorted(base.flops) if other.split(".")[0] == unit and other in new.flops
                            and new.flops[other][1]["CLK"][0] == clock][:200]
+                if beside:
+                    anchors = [beside] + [other for other in anchors if other != beside]
                 out.write(f"eco_flop {{{name}}} {master} {{{spare}}} {{{connections['D']}}} {{{connections['QN']}}} "
-                          f"{clock} {{{' '.join('{' + a + '}' for a in anchors)}}}\n")
+                          f"{clock} {{{' '.join('{' + a + '}' for a in anchors)}}} {{{beside}}}\n")
             else:
                 name = args.prefix + re.sub(r"[^A-Za-z0-9_]", "_", instance.strip("_"))
                 pins = " ".join(f"{pin} {{{net}}}" for pin, net in sorted(connections.items()))

@@ -11,13 +11,13 @@ def = "build/gfe_top/8_final.def"
 gds = "build/gfe_top/gfe_top.gds"
 
 # BASE LAYOUT
-# The base's final top, two levels up from the copy. The three registers
-# that the change adds beyond the spare flops join existing clock leaves.
+# The base's final top, two levels up from the copy. The registers that the
+# change adds join existing clock leaves.
 [frozen]
 start = "../../gfe_top/8_final.def"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-except = ["ring_node.skip_short*", "ring_crossing.copy_skip*", "ring_crossing.skip_short*"]
-reason = "CONTROL's SKIP bit, its ring copy and its core copy are new registers on existing ring_clk and clk leaves"
+except = ["ring_node.skip_short*", "ring_crossing.copy_skip*", "ring_crossing.skip_short*", "distributor.short_of_credits*"]
+reason = "CONTROL's SKIP bit, its ring copy and its core copy, and the eight credit flags beside the base's own, are new registers on existing ring_clk and clk leaves"
 
 [[goal]]
 figure = "eco_cells"
