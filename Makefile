@@ -489,11 +489,14 @@ ECO_SUMMARY_eco_a = ^(cells|endpoints|origins|substitutions|copied)
 # distributor's order count, whose upper bits change only on a long carry.
 # The credit flags are new registers beside the base's own credit flags,
 # which the long wires from the credit counters already reach; the spare
-# flops lie about 100 um further west, and stay unused.
+# flops lie about 100 um further west, and stay unused. The core's copy of
+# SKIP stands beside the distributor's turn, which it is read with: its own
+# unit's registers are 150 um west, and on their clock leaf it broke the
+# clock slew limit.
 ECO_PATCH_eco_b = python3 flow/eco_b_cones.py $(ECO_BASE)/8_final.v $(ECO_BUILD)/1_synth.v --top $(ECO_LEVEL) \
   $(addprefix --lib ,$(call eco_cell_libs,RVT LVT SLVT,AO INVBUF OA SIMPLE SEQ)) --hold scan_en=0 --skip-target '(^|/)scan_(in|out)' \
   --target 'ring_node\.written' --target 'ring_node\.middle_data\\\[0\\\]' --target 'distributor\.orders_held' \
-  --beside 'short_of_credits=has_credit' \
+  --beside 'short_of_credits=has_credit' --beside '^ring_crossing\.skip_short.*=distributor.turn\[0\]$$_DFFE_PP_' \
   --tcl $(ECO_BUILD)/eco_patch.tcl
 ECO_SUMMARY_eco_b = ^(targets|patch|dead)
 
