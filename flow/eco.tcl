@@ -153,7 +153,8 @@ proc eco_remove {name} {
 # rounds. The median keeps a cell beside most of its neighbours where a reset
 # or a long control net would pull a mean across a slice. The legaliser then
 # moves only the new cells, the others locked. A new register placed beside a
-# base register stays there. A net with a buffer tree offers a tap along its
+# base register stays there, and any other new register goes beside the
+# nearest register of its unit and clock. A net with a buffer tree offers a tap along its
 # whole length, so it pulls a cell only towards its pin nearest the cell's
 # place in the round before: a tree that runs across the die would otherwise
 # draw a cell halfway along it, and the copied order count sat 300 um east
@@ -248,6 +249,30 @@ proc eco_seed_places {} {
             if {[llength $xs]} {
                 dict set moving $inst [list [expr {round([eco_median $xs])}] [expr {round([eco_median $ys])}]]
             }
+        }
+    }
+    # A new register stands beside the register of its unit nearest its
+    # seed, whose clock leaf it joins, so that no leaf gets a long branch.
+    foreach entry $::eco_new_flops {
+        lassign $entry inst name spare anchors
+        if {$spare || [dict exists $::eco_beside $inst]} continue
+        set place [dict get $moving $inst]
+        if {$place eq {}} continue
+        lassign $place px py
+        set best 1e18
+        foreach anchor_name $anchors {
+            set anchor [[ord::get_db_block] findInst $anchor_name]
+            if {$anchor eq "NULL" || [$anchor findITerm SI] eq "NULL"} continue
+            if {[[$anchor findITerm SI] getNet] eq "NULL"} continue
+            lassign [$anchor getLocation] ax ay
+            set distance [expr {abs($ax - $px) + abs($ay - $py)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest [list $ax $ay]
+            }
+        }
+        if {$best < 1e18} {
+            dict set moving $inst $nearest
         }
     }
     dict for {inst place} $moving {
