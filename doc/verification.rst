@@ -338,8 +338,8 @@ the setup arcs at its inputs otherwise leave out 5% of the paths inside it
 top's input paths up to 11 ps tighter at SS than the top's own timing, so
 the routed stage gives the hold buffers of paths under 14 ps their SLVT
 twin. In record r25 the check passes at +3.3 ps of setup and +3.3 ps of
-hold on the base, +2.8 ps and +3.2 ps on the ECO A revision and +5.4 ps
-and +1.0 ps on the ECO B revision.
+hold on the base and +2.8 ps and +3.2 ps on the ECO A revision, and in
+record r26 at +4.1 ps and +3.1 ps on the ECO B revision.
 
 Free M7 tracks
 --------------

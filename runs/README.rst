@@ -10,7 +10,7 @@ decided something.
 which its record check compares with each run; it is written by the
 command itself, run with ``--record``. The base's and the ECO A revision's
 figures come from the whole runs of record r25, the ECO B revision top's
-from record r23, before the reset mend.
+from record r26.
 
 .. list-table::
    :header-rows: 1
@@ -476,6 +476,16 @@ from record r23, before the reset mend.
      - none short at the end
      - 0
      - slice SIGNOFF PASS, 28 passed; top SIGNOFF OPEN, 28 passed, ir open (tool, 4.22%); make drop passes (1.22%); flat +3.3 ps; ECO A: slice 338 cells, +24.6 ps, open on its packing goal, top OPEN on ir and levels (+11.1 ps); ECO B open (equivalence, then -76.4 ps)
+   * - r26
+     - gfe_top
+     - ECO B netlist edit on the mended base, routed, GDS, own checks, three whole sign-off runs
+     - ECO B patch at 0d61895
+     - +11.4 (sign-off)
+     - 0
+     - +8.6 (FF, sign-off)
+     - none short at the end
+     - 0
+     - credit flags beside the base's own, seeds by a buffer tree's nearest pin, new registers beside their unit's: SIGNOFF OPEN, 28 passed, ir open (tool, 4.22%); 179 cells added or moved; make drop passes (1.22%); flat +4.1 ps; the two runs before failed the clock slew limit on a new register's leaf
 
 Records
 -------
@@ -534,3 +544,6 @@ Records
 - ``r25_flat_views_ecos.rst``: timing views with the slice's own variation
   and the flat timing they close, and both ECOs edited into the mended
   base and signed off again.
+- ``r26_eco_b_closed.rst``: the ECO B edit's register places and cell
+  seeds that closed its timing on the mended base, and its whole sign-off
+  runs.

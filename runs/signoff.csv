@@ -82,26 +82,26 @@ gfe_top_eco_a,synth_cells,79028
 gfe_top_eco_a,timed_endpoints,121160
 gfe_top_eco_a,wire_length_um,2.23594e+06
 gfe_top_eco_b,bench_conflict_rate_pct,20.33
-gfe_top_eco_b,bench_cycles,5665
+gfe_top_eco_b,bench_cycles,5581
 gfe_top_eco_b,bench_fan_rate_pct,63.63
 gfe_top_eco_b,bench_index_rate_pct,96.62
 gfe_top_eco_b,bench_indices_per_cycle,30.92
 gfe_top_eco_b,bench_instanced_rate_pct,91.08
 gfe_top_eco_b,bench_strip_rate_pct,60.86
-gfe_top_eco_b,bench_wide_rate_pct,98.68
-gfe_top_eco_b,bench_window_end_ns,3401.1
-gfe_top_eco_b,bench_window_start_ns,423
-gfe_top_eco_b,cell_area_um2,18793.9
+gfe_top_eco_b,bench_wide_rate_pct,87.29
+gfe_top_eco_b,bench_window_end_ns,3341.2
+gfe_top_eco_b,bench_window_start_ns,363.1
+gfe_top_eco_b,cell_area_um2,18539.5
 gfe_top_eco_b,core_area_um2,343985
 gfe_top_eco_b,die_area_um2,346678
-gfe_top_eco_b,eco_cells,180
-gfe_top_eco_b,excepted_endpoints,156
+gfe_top_eco_b,eco_cells,179
+gfe_top_eco_b,excepted_endpoints,164
 gfe_top_eco_b,exceptions,10
-gfe_top_eco_b,hold_slack_ns,0.005512
+gfe_top_eco_b,hold_slack_ns,0.00863
 gfe_top_eco_b,max_delays_ns,0.714
 gfe_top_eco_b,period_ns,0.714
-gfe_top_eco_b,power_mw,1150.52
-gfe_top_eco_b,setup_slack_ns,0.004988
-gfe_top_eco_b,synth_cells,77928
-gfe_top_eco_b,timed_endpoints,121202
-gfe_top_eco_b,wire_length_um,2.23362e+06
+gfe_top_eco_b,power_mw,1150.63
+gfe_top_eco_b,setup_slack_ns,0.011379
+gfe_top_eco_b,synth_cells,78395
+gfe_top_eco_b,timed_endpoints,121204
+gfe_top_eco_b,wire_length_um,2.24248e+06

@@ -24,7 +24,7 @@ each run that decided something.
 
 ## Status
 
-Current state, at commit `2d7e011` (record r25); the layouts come from commit `dd393a0`, and later commits change only the ECO B testbench and documents. The resets and the ring
+Current state, at commit `0d61895` (records r25 and r26); the base and ECO A layouts come from commit `dd393a0` (record r25) and the ECO B layout from commit `0d61895` (record r26), and later commits change only documents and records. The resets and the ring
 update were mended in the RTL of both levels (record r24): every reset
 synchronizer and every register behind a valid or ready pin clears
 asynchronously, and the ring update's request is held through a ring
@@ -52,14 +52,13 @@ tight input paths:
   68% against 70%), setup +24.6 ps at SS, hold +6.9 ps at FF. The base top
   over it: `SIGNOFF OPEN gfe_top_eco_a: 26 passed; open: ir, levels`, setup +11.1 ps at SS, hold +8.5 ps at FF, the drop open as at the base and the levels check open on the slice's packing goal; `make drop` passes at 1.22%. Every own check of both levels passes, flat timing
   included (+2.8 ps setup, +3.2 ps hold).
-- ECO B: not signed off on the mended base (open). The edit met timing
-  after its route (+8.5 ps, +6.0 ps) and passed its own checks, but
-  sign-off's equivalence check found four bits of the distributor's order
-  count apart from the patched synthesis. With the order count named in
-  the edit it is equal, but it misses setup by 76.4 ps after the route. A
-  mutant that survived the ECO B testbench (83.3% against 85%) is now
-  caught by a new STATUS check, and the mutant score reads 86.7% (record
-  r25).
+- ECO B: the edit of the mended top, with the distributor's order count
+  named as a target and each new register beside a base register whose
+  clock leaf it joins, adds 171 cells and moves 8 (400 allowed), and sign-off proves it equal to the patched RTL.
+  `SIGNOFF OPEN gfe_top_eco_b: 28 passed; open: ir`, setup +11.4 ps at SS,
+  hold +8.6 ps at FF, mutants 86.7%, the drop open as at the base; `make
+  drop` passes at 1.22% and 1.13%. Every own check passes, flat timing
+  included (+4.1 ps setup, +3.1 ps hold) (record r26).
 
 ## Revisions
 
@@ -70,7 +69,7 @@ clock tree, memories and grid:
 | --- | --- | --- | --- |
 | base | base | base | as above (record r25) |
 | ECO A | ECO A: packing released, the output writer taking a packed group one instance a cycle, as a netlist edit of the mended slice (record r25) | the base top, its GDS and views made again over the ECO A slice (`make eco-top`) | slice: `SIGNOFF OPEN gfe_slice_eco_a: 27 passed; open: goals` (the packing rate, 68% against 70%), 338 cells added, setup +24.6 ps, hold +6.9 ps; top: `SIGNOFF OPEN gfe_top_eco_a: 26 passed; open: ir, levels`, setup +11.1 ps at SS, hold +8.5 ps at FF, the drop open as at the base and the levels check open on the slice's packing goal; `make drop` passes at 1.22%; every own check passes at both levels, flat timing +2.8 ps |
-| ECO B | base | ECO B: CONTROL's `SKIP` bit and the distributor's pass-over, as a netlist edit of the mended top | open: equal to the patched RTL only with the order count named in the edit, which then misses setup by 76.4 ps; no whole sign-off run on the mended base (record r25) |
+| ECO B | base | ECO B: CONTROL's `SKIP` bit and the distributor's pass-over, as a netlist edit of the mended top (record r26) | `SIGNOFF OPEN gfe_top_eco_b: 28 passed; open: ir`, 179 cells added or moved, setup +11.4 ps at SS, hold +8.6 ps at FF, the drop open as at the base; `make drop` passes at 1.22%; every own check passes, flat timing +4.1 ps |
 
 The release is not made: `signoff run --release` allows nothing open, and
 the top's drop stays open as a `tool:` item in every revision.
@@ -95,7 +94,7 @@ freeze, which the locked limits hold as goals:
 
 | target (statement of work) | measured | run |
 | --- | --- | --- |
-| core clock 714 ps at SS, hold at SS and FF | slice: setup +28.0 ps at SS, hold +7.0 ps at FF (sign-off); top: setup +11.4 ps at SS, hold +8.5 ps at FF (sign-off); flat across the hierarchy: +3.3 ps setup at SS, +3.3 ps hold at FF; ECO A revision +2.8 ps and +3.2 ps, ECO B revision +5.0 ps and +1.6 ps | r25, `make flat` |
+| core clock 714 ps at SS, hold at SS and FF | slice: setup +28.0 ps at SS, hold +7.0 ps at FF (sign-off); top: setup +11.4 ps at SS, hold +8.5 ps at FF (sign-off); flat across the hierarchy: +3.3 ps setup at SS, +3.3 ps hold at FF; ECO A revision +2.8 ps and +3.2 ps, ECO B revision +4.1 ps and +3.1 ps (record r26) | r25, `make flat` |
 | ring clock 200 MHz asynchronous, scan shift 100 MHz, modes func and shift | both modes timed at SS, TT and FF; crossings pass at both levels | r25 |
 | port budgets (L2 390/355, draw 320, clusters 285, raster 250, ring 2 ns) | in the constraints, which the flow counts from the registers that sign-off picks; the top's port registers lie within 13.0 ps (SS) and 14.9 ps (FF) of the mean register arrival, against the plan's 30 ps; port skew 13.0 ps at SS (sign-off) | `make portclock`, r25 |
 | outline 2:1, slices in two rows, channels at most 12 um | 832.68 x 416.34 um (2:1), channels at most 12.0 um | floorplan check, r25 |
@@ -111,7 +110,7 @@ freeze, which the locked limits hold as goals:
 | testbenches, mutants, coverage, four-state check | slice: mutants 96.7% and 100% in control logic, lines 98.8%, branches 98.6%; top: mutants 86.7% and 95% in control logic, lines 99.2%, branches 98.3%; four-state check passes at both levels | r25 |
 | equivalence of the final netlists with the RTL | both levels proved by the sign-off command, every slice pin compared at the top, and by `make equiv` in CI | r25, CI |
 | scan chains | 8 chains in the slice; at the top 8 on clk through the eight slices and the top's flops after them, plus 1 on ring_clk; the shift simulation passes every chain at both levels | r25 |
-| ECOs: at most 400 cells added or moved, on the frozen clock tree, macros and grid | ECO A: edited into the mended slice with 338 cells added and none moved, proved equal to the patched RTL, setup +24.6 ps at SS and hold +6.9 ps at FF in its whole sign-off run, open on the packing rate (68% against 70%); ECO B: 116 gates and 11 flops copied, equal to the patched RTL with the frozen check passing, but setup -76.4 ps after the route (open) | r25 |
+| ECOs: at most 400 cells added or moved, on the frozen clock tree, macros and grid | ECO A: edited into the mended slice with 338 cells added and none moved, proved equal to the patched RTL, setup +24.6 ps at SS and hold +6.9 ps at FF in its whole sign-off run, open on the packing rate (68% against 70%); ECO B: 116 gates and 11 flops copied, 171 cells added and 8 moved in all, proved equal to the patched RTL, setup +11.4 ps at SS and hold +8.6 ps at FF in its whole sign-off run (record r26) | r25, r26 |
 
 LANES is 4, the setting of the sizing parameter whose slice came nearest the
 planned 34,000 cells (record r01), so the block takes 32 16-bit indices a
@@ -137,8 +136,8 @@ through detailed routing at both levels; ECO A and ECO B as patches with
 their tests, and as scripted netlist edits of the routed base within their
 400 cells; the hand-off sets (`make views`, `make eco-views`).
 
-The ECO A revision is laid out and signed off on the mended base, open
-only where the pending list says (record r25).
+Both ECO revisions are laid out and signed off on the mended base, open
+only where the pending list says (records r25 and r26).
 
 Open, each in `signoff/pending` with its figure and cause: the top's static
 drop in sign-off (a `tool:` item in every revision, for which `make drop`
@@ -146,9 +145,7 @@ stands in and passes); ECO A's packing rate (68% against its goal of 70%),
 since a writer that takes one instance a cycle cannot beat the base and the
 combined take that reached 73% did not fit in 400 cells or in the clock
 (record r20), which also leaves the ECO A revision's levels check open.
-The ECO B revision on the mended base: its edit misses setup by 76.4 ps
-once the order count is named, and it has no whole sign-off run there
-(record r25). Not done: `make signoff` with the ECO revisions in it, from a clean
+Not done: `make signoff` with the ECO revisions in it, from a clean
 checkout, as one command, and the release, which allows nothing open.
 
 ## Building and testing
