@@ -258,21 +258,9 @@ proc eco_seed_places {} {
         if {$spare || [dict exists $::eco_beside $inst]} continue
         set place [dict get $moving $inst]
         if {$place eq {}} continue
-        lassign $place px py
-        set best 1e18
-        foreach anchor_name $anchors {
-            set anchor [[ord::get_db_block] findInst $anchor_name]
-            if {$anchor eq "NULL" || [$anchor findITerm SI] eq "NULL"} continue
-            if {[[$anchor findITerm SI] getNet] eq "NULL"} continue
-            lassign [$anchor getLocation] ax ay
-            set distance [expr {abs($ax - $px) + abs($ay - $py)}]
-            if {$distance < $best} {
-                set best $distance
-                set nearest [list $ax $ay]
-            }
-        }
-        if {$best < 1e18} {
-            dict set moving $inst $nearest
+        set nearest [eco_nearest_anchor $anchors {*}$place]
+        if {$nearest ne ""} {
+            dict set moving $inst [$nearest getLocation]
         }
     }
     dict for {inst place} $moving {
@@ -437,6 +425,24 @@ proc eco_strengthen_buffers {master min_span} {
 }
 
 # CLOCK AND CHAIN OF NEW REGISTERS
+# The named register on a scan chain nearest a place, or "" if none is.
+proc eco_nearest_anchor {anchors x y} {
+    set nearest ""
+    set best 1e18
+    foreach anchor_name $anchors {
+        set anchor [[ord::get_db_block] findInst $anchor_name]
+        if {$anchor eq "NULL" || [$anchor findITerm SI] eq "NULL"} continue
+        if {[[$anchor findITerm SI] getNet] eq "NULL"} continue
+        lassign [$anchor getLocation] ax ay
+        set distance [expr {abs($ax - $x) + abs($ay - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $anchor
+        }
+    }
+    return $nearest
+}
+
 # A new register takes the clock leaf and scan enable of the nearest register
 # of its unit on the same clock, and enters the chain just ahead of it. A
 # reused spare keeps its own leaf.
@@ -444,20 +450,7 @@ proc eco_stitch {} {
     set block [ord::get_db_block]
     foreach entry $::eco_new_flops {
         lassign $entry inst name spare anchors
-        lassign [$inst getLocation] x y
-        set nearest ""
-        set best 1e18
-        foreach anchor_name $anchors {
-            set anchor [$block findInst $anchor_name]
-            if {$anchor eq "NULL" || [$anchor findITerm SI] eq "NULL"} continue
-            if {[[$anchor findITerm SI] getNet] eq "NULL"} continue
-            lassign [$anchor getLocation] ax ay
-            set distance [expr {abs($ax - $x) + abs($ay - $y)}]
-            if {$distance < $best} {
-                set best $distance
-                set nearest $anchor
-            }
-        }
+        set nearest [eco_nearest_anchor $anchors {*}[$inst getLocation]]
         if {$nearest eq ""} {
             error "eco: no register on a chain for $name"
         }
