@@ -24,7 +24,7 @@ each run that decided something.
 
 ## Status
 
-Current state, at commit `0d61895` (records r25 and r26); the base and ECO A layouts come from commit `dd393a0` (record r25) and the ECO B layout from commit `0d61895` (record r26), and later commits change only documents and records. The resets and the ring
+Current state, at commit `0d61895` (records r25 and r26); the base and ECO A layouts come from commit `dd393a0` (record r25) and the ECO B layout from commit `0d61895` (record r26). Later commits change documents and records, and put one search of the ECO stage script into a procedure, after which the ECO B layout came out with the same routed and final DEF. The resets and the ring
 update were mended in the RTL of both levels (record r24): every reset
 synchronizer and every register behind a valid or ready pin clears
 asynchronously, and the ring update's request is held through a ring
